@@ -171,7 +171,8 @@ keeps the exact sum::
 
 ``g_q[k]`` is the unsigned 16-bit gain of beam-pol q at bin k (16384 is
 unity). A saturation in either step counts in the saturation counter of the
-beam-pol and sets the overflow flag of the frame.
+beam-pol and sets the overflow flag of the next frame in stream order, because
+a header leaves before its own payload has been requantized.
 
 Beam link frame
 ---------------
@@ -187,7 +188,7 @@ Word       Content
 3, 4, 5    spectrum count, bits 47:32, 31:16, 15:0
 6          first bin (64f)
 7          flags: bit 0 valid, 1 inverted band, 2 timing lost, 3 delay limit,
-           4 overflow, others zero
+           4 overflow in the previous frame, others zero
 8..519     payload, bin-major, beam-pol 0 to 7 within a bin,
            ``{y.re[7:0], y.im[7:0]}``
 520, 521   CRC-32 of words 0 to 519, bits 31:16 then 15:0

@@ -39,6 +39,35 @@ struct Weights {
     std::array<std::array<std::array<int16_t, kBins>, kAntennas>, kBeamPols> im{};
 };
 
+// recursion settings, the defaults are the hardware; the others exist for the error sweep
+struct PhasorKnobs {
+    int reseed_interval = 9;  // R
+    int e_frac_bits = 20;     // fractional bits of e, at most 20
+    bool e_truncate = false;  // truncate e instead of rounding it
+};
+
+// state (Q1.22) of one phasor for bins 0..511, reseeded at bins k = offset (mod R), k > 0
+void phasor_states(uint32_t theta0, int32_t delta, int offset, const PhasorKnobs& knobs,
+                   std::array<Cplx, kBins>& states);
+
+// e of one phase step (Q-2.20 with the default knobs)
+Cplx phasor_step(int32_t delta, const PhasorKnobs& knobs = PhasorKnobs());
+
+// seed unit output before its final rounding, 26 fractional bits
+Cplx seed_fine(uint32_t theta);
+
+// quarter-wave sine table, sin(pi/2 * (j + 0.5) / 64) with 24 fractional bits
+uint32_t seed_table(int j);
+
+// third-order correction of the seed angle, indexed by angle >> 12 (offset 32)
+int seed_cubic(int j);
+
+// reseed offset of lanes q, so that one lane is reseeded per cycle
+inline int reseed_offset(int q) { return q + 1; }
+
+// weight of a state, Q0.15
+inline int16_t phasor_weight(int64_t state) { return int16_t(sat(rnd(state, 7), 16)); }
+
 class PhasorGenerator {
 public:
     // host writes the shadow bank, then names the count at which it takes effect
