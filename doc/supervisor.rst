@@ -1,0 +1,149 @@
+Clock supervisor and health
+===========================
+
+The clock supervisor runs in clk_eth from the local oscillator, so it keeps
+working when the station clock stops. It watches the station clock, steers
+the station PLL reference between the station clock pin and clk_hold, tells
+the datapath when timing is lost, and after the station clock returns it
+resets the datapath and capture domains on a stable reference. It also
+measures the four ADC bit clocks and keeps the health counters.
+
+The module is ``clock_supervisor`` in ``rtl/supervisor/clock_supervisor.sv``,
+with one ``freq_meter`` per watched clock. The supervisor is reset only by
+power-on and the lock of the local PLL, so no other domain's reset disturbs
+it.
+
+Watching a clock
+----------------
+
+A clock that may stop cannot be divided in its own domain and then sampled,
+because nothing is left to sample once it stops. Each watched clock drives
+a small counter of its own whose top bit is sampled in clk_eth by two flops.
+For the station clock the counter is one bit, a toggle flop that changes on
+every rising edge, that is every 4.2 clk_eth cycles. For a bit clock it is
+four bits, whose top bit changes every 8 bit clock cycles (44 ns at
+180 MHz). The counters are reset asynchronously from a flopped copy of the
+supervisor reset.
+
+A clock is present while both hold:
+
+* its synchronized bit changed within the last ``MISS_CYCLES`` = 13 cycles
+  (104 ns), and
+* its last 1 ms measurement was in range.
+
+The measurement counts the changes in a gate of ``GATE_CYCLES`` = 125,000
+cycles (1 ms) and multiplies them by the counter's step, giving the
+frequency in kHz (``station_khz`` and ``bit_clk_khz``) to within one count
+of the step. The station clock is in range from 29,700 to 30,300 kHz and a
+bit clock from 170,000 to 190,000 kHz. A stop of the station clock selects
+clk_hold between 104 and 136 ns after its last rising edge (two synchronizer
+cycles, 13 silent cycles and the state register). A clock that runs at a
+wrong frequency is seen within 2 ms. After reset no clock is present until
+its first gate ends.
+
+States
+------
+
+======  ============  ====================  ==========================================
+Value   State         Reference             Leaves for
+======  ============  ====================  ==========================================
+0       HOLD          clk_hold              RETURN_WAIT when the station clock is present
+1       RETURN_WAIT   clk_hold              LOCK_WAIT after ``return_cycles`` cycles present
+2       LOCK_WAIT     station clock         RESET when lock has held 1,024 cycles
+3       RESET         station clock         STATION after 64 cycles
+4       STATION       station clock         HOLD on a loss of clock or lock
+======  ============  ====================  ==========================================
+
+Normal operation is STATION. If the station clock stops being present, the
+supervisor selects clk_hold on the next cycle and counts a loss. The station
+PLL then keeps clk_dp near 120 MHz, the datapath keeps sending frames, and
+``timing_lost`` marks them invalid. The selector switches at once without
+waiting for an edge of the stopped clock, and the runt it can pass falls in
+frames that are already invalid.
+
+In RETURN_WAIT the station clock must stay present for ``return_cycles``
+clk_eth cycles, or the state goes back to HOLD. The supervisor then selects
+the station clock. In LOCK_WAIT it ignores the lock for the first 256 cycles,
+because the lock output can stay high for a while after a reference change,
+and then waits for the synchronized lock to stay high for 1,024 cycles. If
+that has not happened within ``LOCK_TIMEOUT_CYCLES`` = 1,250,000 cycles
+(10 ms), it returns to HOLD and counts a lock failure. In RESET it asserts
+``dp_reset_req`` and both capture reset requests for 64 cycles and then
+enters STATION. The datapath leaves reset idle, and the board starts again
+on the next armed PPS.
+
+In STATION a synchronized lock that stays low for 16 cycles counts a lock
+failure and leads to HOLD, as a loss of the clock does. A loss of the
+station clock in LOCK_WAIT or RESET also returns to HOLD and counts a loss.
+
+``timing_lost`` is high in every state except STATION and during reset. The
+capture reset request of a side is also high while the bit clock of that
+side's first ADC (ADC 0 on the left, ADC 2 on the right) is not present.
+The bit clocks of ADC 1 and ADC 3 are reported only.
+
+Every output is a register in clk_eth. ``ref_select_hold`` is high from the
+first clock edge in reset. The reset requests are asserted asynchronously into
+their domains by their reset synchronizers and must be held long enough for
+the slowest of them, which 64 cycles (512 ns) is for clocks down to about
+10 MHz.
+
+Ports
+-----
+
+=======================  ====  ======  ==================================================
+Port                     Dir   Width   Meaning
+=======================  ====  ======  ==================================================
+``clk``                  in    1       clk_eth, 125 MHz
+``rst``                  in    1       power-on or local PLL not locked
+``station_clk``          in    1       station clock from its pin
+``station_lock``         in    1       lock of the station PLL, asynchronous
+``bit_clk``              in    4       ADC bit clocks, ADC c on bit c
+``return_cycles``        in    32      time the station clock must be back, in cycles
+``clear_counters``       in    1       one-cycle clear of every health counter
+``ref_select_hold``      out   1       1 selects clk_hold as the station PLL reference
+``timing_lost``          out   1       to the timebase ``clock_lost`` input
+``dp_reset_req``         out   1       clk_dp reset request
+``cap_reset_req_l``      out   1       clk_cap_l reset request
+``cap_reset_req_r``      out   1       clk_cap_r reset request
+``state``                out   3       state value from the table above
+``station_present``      out   1       station clock present
+``station_khz``          out   20      station clock, kHz, last gate
+``bit_clk_khz``          out   4 x 20  bit clock c, kHz, last gate, in bits 20c+19:20c
+``bit_clk_present``      out   4       bit clock c present
+``loss_count``           out   16      station clock losses
+``lock_fail_count``      out   16      lock timeouts and lock losses
+``restart_count``        out   16      entries into RESET
+``bit_clk_loss_count``   out   4 x 16  losses of bit clock c, in bits 16c+15:16c
+=======================  ====  ======  ==================================================
+
+``return_cycles`` and ``clear_counters`` come from the clk_eth global
+registers, which also read the status and counters. The supervisor has no
+register port of its own. A ``return_cycles`` of 12,500,000 (100 ms) is a
+reasonable reset value for that register, and 0 switches back as soon as
+the clock is present.
+
+Health counters
+---------------
+
+The counters saturate at 65,535 and are cleared by ``clear_counters`` or the
+supervisor reset. An event on the cycle of a clear is counted, so the
+counter reads 1 afterwards. A bit clock loss is counted when a present clock
+stops being present.
+
+Reset
+-----
+
+The supervisor reset puts the state in HOLD with clk_hold selected,
+``timing_lost`` high, the reset requests low and every counter and
+measurement at zero. A reset of clk_dp, clk_cap or clk_eth_rx does not
+reach the supervisor.
+
+Checks
+------
+
+The development testbench runs the start-up sequence, one missing station
+clock edge (not taken as a loss), a stop (caught 128 ns after the last
+rising edge in the run), a return, a lock that never comes, a stopped
+capture bit clock, and a counter clear. It uses a 10 us gate and a 5,000
+cycle lock timeout to keep the run short, so the 1 ms gate and the 10 ms
+timeout themselves are not simulated.
