@@ -20,17 +20,24 @@ Sample stream (capture to coarse delay)
 ``tick`` is high on one cycle in four. On that cycle ``sample[i]`` (12 bits)
 holds one new sample of every input i = 0..15, read from both crossing
 FIFOs on the same cycle. ``wr_addr_l`` and ``wr_addr_r`` (12 bits) give the
-ring address of the left and right samples. They are the sample index modulo
-4096, less the side's base, and come from the timebase.
+ring address of the left and right samples. The timebase counts them from the
+release of the clk_dp reset, less the side's base, so a sample index is
+stored at the same address on both sides.
 
 Block control (timebase and phasor generator to coarse delay)
 -------------------------------------------------------------
 
 ``blk_start`` is a tick on which the filter starts spectrum n, and
-``blk_phase`` = n mod 4 on that tick. It is issued once sample
+``blk_addr`` is the ring address of its sample 0. It is issued once sample
 ``n*1024 + L0`` has been written on both sides, L0 being the nominal lag.
-``delay[i]`` (8 bits) is D_i(n) and is sampled on ``blk_start``. Sample j of
-spectrum n is computed on the j-th tick after ``blk_start``.
+``delay[i]`` (8 bits) is D_i(n) and is sampled on ``blk_start``, so the
+phasor generator must hold the delays of spectrum n before that tick. Sample
+j of spectrum n is computed on the j-th tick after ``blk_start``.
+
+The timebase records every spectrum 1024 ticks after its ``blk_start``
+(``spectrum_done`` with ``spectrum_count``, ``spectrum_valid`` and
+``spectrum_timing_lost``), and that record is the tag that the channel
+memory attaches to the spectrum.
 
 Filter output (coarse delay to FFT)
 -----------------------------------
