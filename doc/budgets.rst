@@ -1,0 +1,262 @@
+Sizes and margins
+=================
+
+Every main size of the design and its margin is derived here from the rates
+and the unit chapters. The unit chapters hold the detailed arguments, and
+this chapter gives the figure, the arithmetic that leads to it and the
+chapter that it comes from.
+
+Rates
+-----
+
+==========================  ========================  ==========================================
+Quantity                    Value                     Arithmetic
+==========================  ========================  ==========================================
+datapath cycles per sample  4                         120 MHz / 30 MHz
+spectrum                    4096 cycles, 34.133 us    1024 samples x 4
+beam products               8 complex MACs per cycle  8 beam-pols x 8 antennas x 512 bins / 4096
+correlator products         2 complex MACs per cycle  16 inputs x 512 bins / 4096
+beam payload                1.92 Gb/s                 8 x 512 x 16 bits / 34.133 us
+link capacity               2.88 Gb/s                 6 lanes x 480 Mb/s
+transient stream            120 MB/s                  4 inputs x 1 byte x 30 MS/s
+transient ring              69.9 ms                   2^23 bytes / 120 MB/s
+==========================  ========================  ==========================================
+
+Word widths and rounding
+------------------------
+
+The data formats chapter defines every operation. The widths follow from
+the bound of each stage's input.
+
+======================  ================  ============================  ========================================
+Stage                   Input             Output                        Bound that sets the width
+======================  ================  ============================  ========================================
+ADC sample                                12 bits
+filter accumulator      12 x 18 bits      30 bits                       2048 x 150,592 = 308,412,416 < 2^29
+filter output           30 bits           18 bits, ``rnd`` 13           37,648, saturation never reached
+FFT word                18 + 18           18 + 18, 1/512 overall        below 106,498 (FFT scaling)
+FFT twiddle                               18 + 18, 65,536 is one        table rounded half away from zero
+real-pair split         2 x 18 bits       17 + 17, ``rnd`` 2, ``sat``   pre-add of the beam product fits 18 bits
+weight                                    16 + 16, Q0.15                recursion state of 24 bits (below)
+beam product            17 x 16 complex   34 bits per part              2^16 x 2^15 x 2
+beam sum A              8 products        37 bits                       8 x 2^32
+B                       37 bits           18 bits, ``rnd`` 12, ``sat``  saturations counted per beam-pol
+gain product            18 x 16 unsigned  34 bits                       2^17 x 2^16
+beam word y             34 bits           8 + 8, ``rnd`` 14, ``sat``    saturations counted per beam-pol
+correlator cut          34 bits           8 + 8, ``rnd`` s_i, ``sat``   s_i = 0 to 31
+correlator product      8 x 8 complex     17 bits per part              2 x 128 x 128 = 32,768
+correlator accumulator  17 bits           36 bits                       Correlator accumulator (below)
+transient sample        12 bits           8 bits, ``rnd`` s, ``sat``    s = 0 to 4
+======================  ================  ============================  ========================================
+
+FFT scaling and overflow
+------------------------
+
+Stage 0 keeps the full sum and stages 1 to 9 round by one bit, so the
+transform is scaled by 1/512. The FFT chapter (section Overflow bound)
+bounds the magnitude of every word. An input part of at most B = 37,648
+gives a word magnitude of at most ``2*sqrt(2)*B`` = 106,485 after stage 0,
+and each later butterfly and twiddle adds at most ``sqrt(2)/2`` of rounding.
+Every word stays below 106,498, against 131,071 for 18 bits, so the RTL
+needs no saturation. The margin is 23%, and any coefficient set whose
+largest four-tap magnitude sum is at most 185,340 (1.414 x 2^17) keeps it.
+The committed coefficients have 150,592.
+
+Phasor recursion and seed schedule
+----------------------------------
+
+The phasor generator chapter derives R and the widths and bounds the error
+of the recursion state. The figures used here are those of the RTL: the
+state is 24 bits per part (Q1.22), the step e = exp(j delta) - 1 is held with
+25 bits per part, the residual delay is limited to 16 samples, and R is 9.
+
+A phasor is seeded at bin 0 and again every R bins, at k = 0, 9, ..., 504.
+That is ``floor(511/9) + 1`` = 57 seeds per phasor and spectrum. The seed
+unit produces one value per cycle for 64 phasors, and in addition the 64
+values of e per spectrum::
+
+   64 x 57 + 64 = 3,712 cycles of 4,096
+
+which leaves 384 cycles (9.4%) free. At R = 8 the seeds alone would need
+64 x 64 = 4,096 cycles, every cycle of the spectrum, so R = 9 is the smallest
+reseed interval that fits. The error bound of the state over R - 1 = 8 steps
+is given in the phasor generator chapter and measured by the model.
+
+Correlator accumulator
+----------------------
+
+One product has parts in [-32,640, 32,768]. A 36-bit accumulator holds
+[-2^35, 2^35 - 1], so N spectra never overflow while::
+
+   N x 32,768 <= 2^35 - 1,   N <= 1,048,575
+
+which is 35.8 s. INTEGRATION is therefore 20 bits wide, and a one-second
+integration of 29,297 spectra uses 2.8% of the range. The architecture gives
+2^18 spectra as the capacity, a conservative figure that the arithmetic
+above replaces.
+
+The accumulators are 16 inputs x 512 bins x 2 parts = 16,384 words of 36
+bits, exactly 32 DP16KD of 512 x 36.
+
+Register protocol sizes
+-----------------------
+
+A reply datagram is at most 1,472 bytes, of which 20 are the header and 8
+the operation header. A block read therefore returns at most
+``(1472 - 20 - 8) / 4`` = 361 words. A correlator dump of 32,768 words
+takes 91 block reads, and a transient dump of 2,097,152 words takes 5,810.
+
+Clock crossings and FIFO depths
+-------------------------------
+
+=======================  =======================  ================  =====================================================
+Crossing                 Method                   Depth             Margin
+=======================  =======================  ================  =====================================================
+clk_cap_l, clk_cap_r     FIFO of 97-bit words,    8 words           one word per 3 clk_cap cycles in, one per 4 clk_dp
+to clk_dp                Gray pointers                              cycles out, the reader keeps the level at 1 to 3 and
+                                                                    flags any other level, 5 words spare
+clk_eth_rx to clk_eth    FIFO of bytes, Gray      16 bytes          both 125 MHz at 100 ppm, less than one byte of
+                         pointers                                   growth per 1,522-byte frame
+clk_dp to clk_hr         FIFO of 32-bit words,    512 words         peak level 40 words (below), 472 words spare, or
+                         Gray pointers                              15.7 us of controller stall
+clk_eth to clk_dp,       request and acknowledge  one access        timeout of 256 clk_eth cycles (2.05 us)
+clk_hr                   toggles, data held
+status bits              two flops                                  one bit or Gray code only
+=======================  =======================  ================  =====================================================
+
+HyperRAM burst budget
+---------------------
+
+The controller writes 128 bytes per burst at 100 MHz, two bytes per clock.
+Device figures marked assumed are typical of 64 Mbit HyperRAM parts and must
+be confirmed with the data sheet of the fitted device.
+
+=================================================  ======  ==========
+Item                                               Clocks  Source
+=================================================  ======  ==========
+chip select low to the first clock edge            1       assumed
+command and address, 6 bytes                       3
+initial latency, fixed double at 6 clocks          12      assumed
+data, 128 bytes                                    64
+chip select hold after the last edge               1       assumed
+chip select high between bursts                    2       assumed
+controller decision between bursts                 2
+total per burst                                    85
+=================================================  ======  ==========
+
+A burst takes 850 ns and moves 128 bytes, 150.6 MB/s. The stream brings 128
+bytes every 1,066.7 ns (32 ticks), so the controller is busy 79.7% of the
+time, a margin of 25%. Chip select is low for 81 clocks, 0.81 us, against
+the device's 4 us limit.
+
+The FIFO level peaks at the start of a burst's data phase. A burst starts
+when the controller sees at least 32 words, and behind the two-flop pointer
+synchronizer the real level can then be 33. The 16 clocks (160 ns) of
+select, command and latency bring at most 5 more words, and one more can be
+in flight in the write pointer, so the peak is 39 words, taken as 40.
+During the 64 data clocks the FIFO gives 32 words and receives at most 20,
+so the level after a burst is at most 27 and the next burst starts from
+below the peak. The FIFO of 512 words leaves 472 words spare, which would
+absorb a stall of the controller of 472 x 33.3 ns = 15.7 us. FIFO_PEAK
+(transient buffer chapter) shows the level reached in a run.
+
+Link cadence and buffer
+-----------------------
+
+A frame is 522 words of 16 bits, 8,352 bits, which is exactly 348 link words
+of 24 bits. Eight frames per spectrum give one frame every 512 cycles. A
+frame occupies 348 cycles and the idle pattern the other 164, 32% of the
+link. The beam lanes deliver a frame's 512 words in 512 cycles, while the
+link sends them in 348, so the framer waits START = 176 cycles after the
+first beam word. The beam link chapter derives the window 165 to 250 for
+START from the buffer of 128 pairs (256 words). START = 176 leaves 11 cycles
+against underrun and 74 against overrun.
+
+Latency
+-------
+
+The specification's limit is 200 us from the last sample of a spectrum at
+the ADC pins to the end of its last frame on the link, identical on every
+start. The reference sample is the grid sample ``n*1024 + 1023`` of spectrum
+n. Every term after capture is a fixed number of clk_dp cycles.
+
+==========================================================  ===========  ========  ===========================
+Interval                                                    Cycles       us        Chapter
+==========================================================  ===========  ========  ===========================
+ADC pins to the ring write of the sample                    at most 120  1.0       capture (budget figure)
+ring write to the last filter word (4 L0 + 15, L0 = 4)      31           0.26      coarse delay and filter
+last filter word to the last FFT word                       4,125        34.38     FFT
+last FFT word to the last channel word (4,098 + 22)         4,120        34.33     channel memory
+last channel word to the last beam word                     24           0.20      beam lanes
+last beam word to the last link word of frame 7             19           0.16      beam link
+link word register and ODDRX2F                              3            0.03      ports
+total                                                       8,442        70.35
+==========================================================  ===========  ========  ===========================
+
+The total is 70.4 us against the limit of 200 us, a margin of 129.6 us.
+The channel memory term uses CHAN_LATENCY = PHASOR_LATENCY = 22, which the
+beam lanes need for weight alignment. The beam link term is the first link
+word of frame 7 at 183 cycles after its first beam word, plus 347 cycles to
+its last link word, less the 511 cycles from the first to the last beam
+word of frame 7.
+
+The capture term is the architecture's budget of 1 us. It stays the same
+on every start, because the read point of each side is fixed against the
+sample tick and a change of the write phase is absorbed by the side base
+(coarse delay and filter chapter, and the capture chapter). The timebase
+puts spectrum n on the grid from the epoch, so a sample with a given index
+leaves on the link at the same cycle after every start.
+
+A programmed coarse delay D makes the filter use samples D older than the
+grid. Counted from the oldest sample of the spectrum that reaches the link,
+the latency grows by D samples, at most 255 x 33.3 ns = 8.5 us, and stays
+below 79 us.
+
+Resources
+---------
+
+The customer's unit table against the design. LUT4 is the TRELLIS_COMB count
+of nextpnr from the out-of-context run records, and the run is named. Units
+without a run record have no LUT figure.
+
+======================================  =========  =========  ==========  ==========  ===========  ====================================
+Unit                                    Table LUT  Table RAM  Table mult  Design EBR  Design mult  Design LUT4 (run record)
+======================================  =========  =========  ==========  ==========  ===========  ====================================
+LVDS capture, coarse delay, filter      5,500      44         16          50          16           2,837, filter only (coarse delay and
+                                                                                                   filter, run 4)
+FFT with real-pair split (2)            9,500      20         32          20          32           8,486 (FFT, seed 1, 2 x 4,243)
+banked channel memory                   2,500      32         0           32          0            1,144 (channel memory)
+delay and fringe phasor generator       6,000      4          26          4           26           no run
+matrix beamformer and requantizer       7,000      8          24          4           24           5,238 (beam lanes, run 4)
+calibration correlator                  4,500      32         8           32          8            no run
+beam output link                        3,000      0          0           0           0            1,251 (link framer, run 2)
+Ethernet host port and register bridge  3,500      4          0           3           0            2,669, Ethernet port only (seed 1)
+transient buffer, timing, health        4,500      4          0           1           0            687, timebase only
+total                                   46,000     148        106         146         106
+======================================  =========  =========  ==========  ==========  ===========  ====================================
+
+The device has 208 DP16KD and 156 MULT18X18D, so the design uses 70% and
+68% of them.
+
+Three lines depart from the table.
+
+The capture, coarse delay and filter line needs 50 EBR against 44. The table
+assumed 512-word delay rings (8 EBR) and a separate filter history (36 EBR).
+The filter instead reads all four taps from one ring of 4096 words per input
+at the delay of the current spectrum, so that a delay step applies to every
+tap at once (review finding DR-14). Sixteen rings of 4096 x 12 bits take 3
+DP16KD each in the 4096 x 4 configuration, 48 blocks, and the coefficient
+ROM takes 2. The line is 6 EBR over its target and is listed as not met.
+
+The beamformer needs 4 EBR against 8. The gain memory of 4096 x 16 bits fits
+four DP16KD, and nothing else in the unit uses block RAM.
+
+The host port uses 3 EBR against 4 (two for the receive buffers of 4096
+bytes and one for the reply buffer of 2048 bytes), and the transient line 1
+against 4, the crossing FIFO. These figures come from the RTL, not from a
+run.
+
+The device total of 146 EBR stays within the table's 148, although the
+capture line alone exceeds its share. The multiplier count equals the
+table, 106, with 24 in the beam lanes because the gain product is an adder
+tree. The architecture's 108 counted 26 there.
