@@ -1,0 +1,17 @@
+module eth_reset_sync (
+  input  logic clk,
+  input  logic async_rst,
+  output logic sync_rst
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or posedge async_rst)
+    if (async_rst)
+      stages <= 2'b11;
+    else
+      stages <= {stages[0], 1'b0};
+
+  assign sync_rst = stages[1];
+
+endmodule
