@@ -67,4 +67,6 @@ and the link. The RTL must match it bit for bit.
    budgets
    model
    verification
+   unit_tests
+   unit_tests_ctl
    design_review
