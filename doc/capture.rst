@@ -1,0 +1,302 @@
+ADC capture
+===========
+
+Each side of the die captures two quad ADCs on one edge clock. The bit clock
+of the first ADC of the side (ADC 0 on the left, ADC 2 on the right) drives
+the bank edge clock through an ECLKSYNCB, and a CLKDIVF divides it by two
+into the capture clock (``clk_cap_l``, ``clk_cap_r``, 90 MHz). Every lane,
+the two frame clock lanes included, passes through a DELAYF into an IDDRX2F,
+which delivers four bits per capture cycle. The word logic assembles 12-bit
+samples, checks the frame clocks and writes one word of eight samples every
+three capture cycles into a crossing FIFO. A reader in ``clk_dp`` takes one
+word per sample tick on a fixed cycle and places it on a fixed ring address.
+A sequencer in ``clk_eth`` trains the lane delays and aligns the words.
+
+=====================  ===========  =================================================
+Module                 Clock        Contents
+=====================  ===========  =================================================
+``io_capture_pins``    edge clock   ECLKSYNCB, CLKDIVF, 10 DELAYF, 10 IDDRX2F
+``io_capture_words``   clk_cap      bit history, training commands, word assembly
+``io_fifo``            both         8 words of 97 bits, Gray pointers, LUT RAM
+``io_capture_reader``  clk_dp       anchor, write phase, base, checks
+``io_capture_core``    both         words, FIFO and reader, the fabric part of a side
+``io_capture_side``    both         pins and core
+``io_capture_seq``     clk_eth      start-up, training and alignment of one side
+``io_ring``            all          clocks, tick, two sides, two sequencers, link
+=====================  ===========  =================================================
+
+ADC serial format
+-----------------
+
+========================  ===================================================
+Property                  Value
+========================  ===================================================
+sample                    12 bits, two's complement, MSB first
+lane rate                 360 Mb/s, 12 bits per 33.3 ns sample period
+bit clock                 180 MHz DDR, one edge in the middle of every bit,
+                          rising in the middle of the MSB
+frame clock               high for the first six bits of a sample (bits 11 to
+                          6), low for the last six
+lane of input i           ``adc_d[i]``, channel ``i % 4`` of ADC ``i / 4``
+========================  ===================================================
+
+The behavioural model ``tb/common/adc_serializer.sv`` produces exactly this
+format from a 48-bit word of four samples (channel c in bits ``12c+11:12c``),
+taken on each rising edge of its sample clock and sent ``LATENCY`` sample
+clocks later. ``delay_ps`` moves all outputs of the ADC and ``jitter_ps``
+delays each data and frame transition by a random amount below it. The
+ECP5 primitives are modelled in ``tb/common/ecp5_io_models.sv`` for
+simulation only. Note that these models are not the vendor's and that the
+DELAYF model uses 25 ps per tap, an assumed figure.
+
+Gearing and word assembly
+-------------------------
+
+IDDRX2F output ``Q0`` is the oldest of the four bits. The word logic keeps a
+24-bit history per lane, bit 0 oldest, and shifts in one nibble per capture
+cycle. A sample of ADC a is the 12-bit window of the history starting at that
+ADC's offset, reversed so that the oldest bit becomes the MSB. The frame lane
+window must read six ones followed by six zeros (oldest first).
+
+A word is written on one capture cycle in three. The word phase is set at
+alignment so that the frame edge of the first ADC of the side sits at bit 8
+or 9 of the history on that cycle. The second ADC is taken at its own offset
+``p1``, found in the range ``p0 - 7`` to 12, so it may lead the first ADC by up
+to seven bits or lag it by up to four (three when ``p0`` is 9).
+
+FIFO word (97 bits):
+
+=========  ===============================================================
+Bits       Contents
+=========  ===============================================================
+95:0       ``12c+11:12c`` for c = 0..7 is channel ``c % 4`` of the side's
+           ADC ``c / 4``
+96         both frame lanes matched their pattern on this word
+=========  ===============================================================
+
+Training and alignment
+----------------------
+
+The sequencer (``io_capture_seq``, one per side) runs this sequence after
+``capture_start``, after a capture domain reset ends, and, when
+``auto_realign`` is set, after its reader asks for a realignment:
+
+#. disable the reader, stop the edge clock, reset and release the divider,
+   start the edge clock (32 clk_eth cycles per step),
+#. reset the word logic, which loads tap 0 into every lane delay,
+#. for each ADC of the side, step the delay of all five of its lanes from
+   tap 0 to 127, and at every tap measure the frame lane for 64 capture
+   cycles after 8 cycles of settling (a tap passes when every nibble equals
+   the one three cycles before and the frame lane is not constant), then set
+   the centre of the longest run of passing taps,
+#. find the frame edge of the first ADC, and while it sits at bit 2 or 3 of
+   a nibble pulse ALIGNWD, which makes CLKDIVF skip one edge clock cycle and
+   moves the nibble boundary by two bits (at most three slips),
+#. fix the word phase and the second ADC's offset, and start writing words,
+#. enable the reader and wait until it runs (4096 clk_eth cycles at most).
+
+One edge clock cycle per ALIGNWD pulse is how the simulation model of CLKDIVF
+behaves. The slip on the device has not been observed, and a divider that
+slipped by two cycles per pulse would end the sequence with error code 4.
+
+The five lanes of one ADC share one delay setting, because the frame edge
+that training sees is the only transition the ADC sends at a known bit
+position. This keeps a data lane from settling on a different bit than its
+frame lane. Lane-by-lane trimming would need an ADC test pattern through the
+serial control port, which is not in this image yet.
+
+The word logic executes these commands from the sequencer. A command is a
+toggle of ``cmd_req`` with the fields held until ``cmd_ack`` toggles back, and
+``cmd_result`` is held from that toggle until the next command.
+
+====  ===========  =============================================  =======================================
+Op    Name         Action                                         Result
+====  ===========  =============================================  =======================================
+0     reset        load tap 0 into all delays, stop writing       0
+1     tap          step the ADC's delays to ``cmd_tap``, settle   the tap reached
+2     measure      settle, check the ADC's frame lane             count of failing cycles
+3     slip         one ALIGNWD pulse, stop writing                0
+4     edge         frame edge of the ADC in the history           bit 15 found, bits 3:0 position 0..11
+5     align        fix the word phase, start writing              bit 15 done, bits 7:4 ``p1``,
+                                                                  bits 3:0 ``p0``, or 0 after 16 cycles
+====  ===========  =============================================  =======================================
+
+==========  ============================================================
+Error code  Cause
+==========  ============================================================
+1           no acknowledge within 4096 clk_eth cycles (no capture clock)
+2           no passing tap on a frame lane
+3           no frame edge found
+4           frame edge still at bit 2 or 3 after three slips
+5           align found no frame edge at bit 8 or 9
+6           the reader did not reach run within 4096 clk_eth cycles
+==========  ============================================================
+
+Deterministic latency
+---------------------
+
+The reader works in the phase frame of ``io_tick`` (phase 0 follows a
+station clock edge, see the clock chapter). Two constants fix the latency of
+a side: the nominal write phase ``WRITE_PHASE = 2``, the phase in which a new
+word is expected to become visible to the reader, and the read phase
+``READ_PHASE = 0``, the phase in which the reader decides to take a word.
+Both sides use the same read phase, so all 16 samples arrive together.
+
+After every alignment, and after every ``clk_dp`` reset, the reader goes
+through these states. It stays in hold while its side is disabled or the
+tick phase is not locked.
+
+=========  ====================================================================
+State      Action
+=========  ====================================================================
+hold       asks the writer to clear and hold its pointer, clears its own
+release    releases the writer and waits for it to confirm
+acquire    drops every word that is already visible, then anchors on the next
+           word that becomes visible in an empty FIFO and records its phase
+wait       counts to the first read, ``d`` cycles after the anchor
+run        reads one word at every read phase
+=========  ====================================================================
+
+The measured phase ``w`` gives the offset of this alignment's write from the
+nominal, ``e = ((w - WRITE_PHASE + 2) mod 4) - 2`` in -2..1 cycles. The first
+read is the first read phase at least two cycles after the anchor, so ``d``
+is 2 to 5 cycles. The side base is the number of samples by which the read
+is late against the nominal case, and the timebase subtracts it from the
+ring address, so the total latency from ADC pin to ring address is the same
+on every start.
+
+===========  ==========  ===========  ========
+Phase ``w``  Offset      First read   Base
+===========  ==========  ===========  ========
+0            -2          4 cycles     1
+1            -1          3 cycles     1
+2            0           2 cycles     1
+3            +1          5 cycles     2
+===========  ==========  ===========  ========
+
+A write that moves across the read point (from phase 2 to 3) is absorbed by
+the base. The one step that cannot be absorbed lies between phases 3 and 0,
+one and a half cycles after the nominal write. A side whose anchor was at
+phase 3 and which later sees a word in phase 0, or the reverse, sets
+``step``, because its writes now straddle that boundary and the latency of
+the next start is not determined. ``step`` keeps ``capture_valid`` low until
+the next alignment. The nominal write phase must therefore be the one the
+board shows, and the testbench's figure is 2.
+
+Checks in ``clk_dp``:
+
+* every increment of the visible write pointer is exactly one word and comes
+  3 to 5 cycles after the previous one, and a gap of 6 cycles is an error,
+* at every read at least one word and at most three are visible,
+* every word read has its frame flag set.
+
+A failure of the first two sets ``word_error``, of the third ``frame_error``.
+Either one is sticky until the reader is disabled, drops ``running`` and
+raises ``realign`` towards the sequencer. Samples are zero while ``running``
+is low.
+
+Outputs
+-------
+
+``tick`` is high for one ``clk_dp`` cycle in four, in phase 2, and on that
+cycle ``sample[12*i+11:12*i]`` holds the new sample of input i. The left side
+fills inputs 0 to 7 and the right side inputs 8 to 15. ``side_base_l`` and
+``side_base_r`` follow the base table and are valid while the side runs.
+
+=========================  =====  ======================================================
+Port of ``io_ring``        Width  Meaning
+=========================  =====  ======================================================
+``adc_bclk``               4      bit clocks, 0 and 2 drive capture, 1 and 3 are
+                                  passed on as ``bclk_monitor``
+``adc_fclk``, ``adc_d``    4, 16  frame clock and data lanes
+``station_clk``            1      station clock pin
+``osc_clk``                1      local oscillator pin
+``link_d``, ``link_clk``   6, 1   link lanes
+``clk_dp``, ``clk_eth``,   1      generated clocks
+``clk_hr``, ``clk_hr_90``
+``clk_cap_l``,             1      capture clocks, for presence counting
+``clk_cap_r``
+``bclk_monitor``           2      bit clocks of ADC 1 and ADC 3
+``station_lock``,          1      PLL lock outputs
+``local_lock``,
+``hold_lock``
+``rst_eth``                1      sequencer reset, clk_eth, power-on and local lock only
+``select_hold``            1      clk_eth, reference from ``clk_hold`` when high
+``capture_start``          1      clk_eth pulse, align both sides
+``auto_realign``           1      clk_eth level, realign a side when its reader asks
+``cap_reset_l``,           1      asynchronous capture domain reset requests
+``cap_reset_r``
+``capture_busy``,          2      clk_eth, per side (bit 0 left): running the sequence,
+``capture_done``,                 aligned and reading, failed
+``capture_error``
+``capture_error_code``     6      clk_eth, 3 bits per side, table above
+``train_tap``              28     clk_eth, 7 bits per ADC (ADC 0 in bits 6:0)
+``train_eye``              32     clk_eth, passing taps of the chosen run, 8 bits per ADC
+``train_edge``             16     clk_eth, word offset ``p0`` or ``p1``, 4 bits per ADC
+``train_slips``            4      clk_eth, ALIGNWD pulses, 2 bits per side
+``rst_dp``                 1      datapath reset, synchronous to ``clk_dp``
+``tick``                   1      sample tick, phase 2
+``sample``                 192    16 samples, valid on ``tick``
+``side_base_l``,           2      side bases
+``side_base_r``
+``capture_valid``          1      both sides run, no ``step``, tick locked, no ``slip``
+``side_running``           2      reader of the side in run without error
+``side_word_error``        2      sticky word count or spacing error
+``side_frame_error``       2      sticky frame pattern error
+``side_step``              2      sticky unabsorbable write phase step
+``write_phase``            4      measured write phase, 2 bits per side
+``tick_locked``,           1      see the clock chapter
+``tick_missing``,
+``tick_slip``
+``link_word``              24     clk_dp, lane l sends bits ``4l+3:4l``, bit ``4l`` first
+=========================  =====  ======================================================
+
+The ``clk_dp`` status signals are meant for the capture status window of the
+datapath registers, and the ``clk_eth`` ones for the clk_eth register space.
+Every multi-bit status value is static while it is read (phases and bases
+after the anchor, training results after the sequence), and the bits come
+from one domain each.
+
+Link lanes
+----------
+
+``io_link_phy`` registers ``link_word`` once in ``clk_dp`` and feeds six
+ODDRX2F on ``eclk_link`` with ``clk_dp`` as their slow clock. Lane l sends
+``link_word[4l]`` first and ``link_word[4l+3]`` last, so each lane carries
+480 Mb/s. A seventh ODDRX2F sends the constant 1010 as the forwarded clock,
+which is therefore edge-aligned with the data at 240 MHz, and the combiner
+centres it. Idle words are the framer's job.
+
+Development testbench
+---------------------
+
+``tb/io_dev/io_ring_tb.sv`` drives ``io_ring`` with four serializer models
+(ADC latency 8, 40 ps jitter) and the primitive models, with the station
+clock at 30 MHz and the oscillator at 25 MHz. Each sample carries its input
+number in bits 11:8 and its sample index in bits 7:0. On every tick the
+testbench checks that each lane carries its own input, that the eight
+samples of a side share one index, and that the station clock count at the
+tick less the side base less the index (modulo 256) equals its first value.
+It also decodes the six link lanes and checks a counting pattern.
+
+===  ============================================  ====================  =====  =====
+Run  Stimulus                                      ADC delays (ps)       Phase  Base
+===  ============================================  ====================  =====  =====
+0    first alignment                               0, 0, 300, 1689       2      1
+1    realign, second ADC 0.5 and 0.9 UI late       0, 1389, 300, 2800    2      1
+2    realign, other offsets                        700, 3200, 1100, 1100 2      1
+3    lone ``clk_dp`` reset in mid-traffic          unchanged             2      1
+4    lone left capture reset                       unchanged             2      1
+5    realign, all ADCs one ``clk_dp`` cycle later  8333 and up           3      2
+6    left frame lane held low for 300 ns           unchanged             3      2
+7    right bit clock stopped for 150 ns            unchanged             3      2
+8    station clock stopped 5 us in holdover,       as run 5              3      2
+     datapath reset, realign
+===  ============================================  ====================  =====  =====
+
+The latency stays at 12 samples (modulo 256) through all nine runs under
+Verilator and under Icarus. Runs 6 and 7 must raise ``frame_error`` and
+``word_error`` and realign without help. ``make io-sim-break`` builds the
+same testbench with a nominal write phase of 1, which puts the simulated
+phase next to the unabsorbable boundary, and it must fail (it reports
+``side 0 latency 13 against 12`` in run 5).

@@ -1,0 +1,297 @@
+module io_capture_seq #(
+    parameter int TAP_COUNT = 128,
+    parameter int ACK_TIMEOUT = 4096,
+    parameter int RUN_TIMEOUT = 4096,
+    parameter int CLOCK_WAIT = 32
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        start,
+    input  logic        auto_realign,
+    input  logic        cap_reset,
+    input  logic        realign_req,
+    input  logic        reader_running,
+    output logic        busy,
+    output logic        done,
+    output logic        error,
+    output logic [2:0]  error_code,
+
+    output logic        eclk_stop,
+    output logic        div_reset,
+    output logic        reader_enable,
+    output logic        cmd_req,
+    output logic [2:0]  cmd_op,
+    output logic        cmd_adc,
+    output logic [6:0]  cmd_tap,
+    input  logic        cmd_ack,
+    input  logic [15:0] cmd_result,
+
+    output logic [6:0]  tap_0,
+    output logic [6:0]  tap_1,
+    output logic [7:0]  eye_0,
+    output logic [7:0]  eye_1,
+    output logic [3:0]  edge_0,
+    output logic [3:0]  edge_1,
+    output logic [1:0]  slips
+);
+
+    localparam logic [2:0] OP_RESET   = 3'd0;
+    localparam logic [2:0] OP_TAP     = 3'd1;
+    localparam logic [2:0] OP_MEASURE = 3'd2;
+    localparam logic [2:0] OP_SLIP    = 3'd3;
+    localparam logic [2:0] OP_EDGE    = 3'd4;
+    localparam logic [2:0] OP_ALIGN   = 3'd5;
+
+    localparam logic [2:0] E_NO_CLOCK = 3'd1;
+    localparam logic [2:0] E_NO_EYE   = 3'd2;
+    localparam logic [2:0] E_NO_EDGE  = 3'd3;
+    localparam logic [2:0] E_SLIPS    = 3'd4;
+    localparam logic [2:0] E_ALIGN    = 3'd5;
+    localparam logic [2:0] E_READER   = 3'd6;
+
+    logic ack_sync, ack_seen, cap_reset_sync, realign_sync, running_sync;
+
+    io_sync ack_sync_i (.clk(clk), .rst(rst), .d(cmd_ack), .q(ack_sync));
+    io_sync #(.INIT(1'b1)) cap_reset_sync_i (.clk(clk), .rst(rst), .d(cap_reset), .q(cap_reset_sync));
+    io_sync realign_sync_i (.clk(clk), .rst(rst), .d(realign_req), .q(realign_sync));
+    io_sync running_sync_i (.clk(clk), .rst(rst), .d(reader_running), .q(running_sync));
+
+    typedef enum logic [4:0] {
+        S_IDLE, S_STOP, S_DIV_RESET, S_DIV_RELEASE, S_START_CLOCK, S_RESET,
+        S_NEXT_ADC, S_SCAN_TAP, S_SCAN_MEASURE, S_SCAN_NEXT, S_CENTER, S_EDGE, S_EDGE_CHECK,
+        S_ALIGN_CHECK, S_ENABLE, S_DONE, S_FAIL, S_ISSUE, S_WAIT_ACK
+    } state_t;
+
+    state_t      state, after_cmd;
+    logic [12:0] timer;
+    logic [7:0]  tap, run_start, run_length, best_start, best_length;
+    logic        adc;
+    logic [15:0] result;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state         <= S_IDLE;
+            after_cmd     <= S_IDLE;
+            ack_seen      <= ack_sync;
+            busy          <= 1'b0;
+            done          <= 1'b0;
+            error         <= 1'b0;
+            error_code    <= '0;
+            eclk_stop     <= 1'b1;
+            div_reset     <= 1'b1;
+            reader_enable <= 1'b0;
+            cmd_req       <= 1'b0;
+            cmd_op        <= OP_RESET;
+            cmd_adc       <= 1'b0;
+            cmd_tap       <= '0;
+            timer         <= '0;
+            tap           <= '0;
+            run_start     <= '0;
+            run_length    <= '0;
+            best_start    <= '0;
+            best_length   <= '0;
+            adc           <= 1'b0;
+            result        <= '0;
+            tap_0         <= '0;
+            tap_1         <= '0;
+            eye_0         <= '0;
+            eye_1         <= '0;
+            edge_0        <= '0;
+            edge_1        <= '0;
+            slips         <= '0;
+        end else begin
+            timer <= timer + 13'd1;
+
+            case (state)
+                S_IDLE, S_DONE, S_FAIL: begin
+                    if (state == S_FAIL) begin
+                        busy  <= 1'b0;
+                        error <= 1'b1;
+                    end
+                    if (cap_reset_sync) begin
+                        reader_enable <= 1'b0;
+                        done          <= 1'b0;
+                    end
+                    if (start || (state == S_DONE && auto_realign && realign_sync) ||
+                        (state != S_IDLE && cap_reset_sync)) begin
+                        busy          <= 1'b1;
+                        done          <= 1'b0;
+                        error         <= 1'b0;
+                        error_code    <= '0;
+                        reader_enable <= 1'b0;
+                        eclk_stop     <= 1'b1;
+                        slips         <= '0;
+                        timer         <= '0;
+                        state         <= S_STOP;
+                    end
+                end
+
+                // edge clock stop, divider reset, restart
+                S_STOP: if (timer == 13'(CLOCK_WAIT) && !cap_reset_sync) begin
+                    div_reset <= 1'b1;
+                    timer     <= '0;
+                    state     <= S_DIV_RESET;
+                end
+
+                S_DIV_RESET: if (timer == 13'(CLOCK_WAIT)) begin
+                    div_reset <= 1'b0;
+                    timer     <= '0;
+                    state     <= S_DIV_RELEASE;
+                end
+
+                S_DIV_RELEASE: if (timer == 13'(CLOCK_WAIT)) begin
+                    eclk_stop <= 1'b0;
+                    timer     <= '0;
+                    state     <= S_START_CLOCK;
+                end
+
+                S_START_CLOCK: if (timer == 13'(CLOCK_WAIT)) begin
+                    cmd_op    <= OP_RESET;
+                    after_cmd <= S_RESET;
+                    state     <= S_ISSUE;
+                end
+
+                S_RESET, S_NEXT_ADC: begin
+                    adc         <= state == S_NEXT_ADC;
+                    tap         <= '0;
+                    run_length  <= '0;
+                    best_length <= '0;
+                    state       <= S_SCAN_TAP;
+                end
+
+                // tap scan on the frame lane of one adc
+                S_SCAN_TAP: begin
+                    cmd_op    <= OP_TAP;
+                    cmd_adc   <= adc;
+                    cmd_tap   <= tap[6:0];
+                    after_cmd <= S_SCAN_MEASURE;
+                    state     <= S_ISSUE;
+                end
+
+                S_SCAN_MEASURE: begin
+                    cmd_op    <= OP_MEASURE;
+                    after_cmd <= S_SCAN_NEXT;
+                    state     <= S_ISSUE;
+                end
+
+                S_SCAN_NEXT: begin
+                    if (result == 16'd0) begin
+                        if (run_length == 8'd0) run_start <= tap;
+                        run_length <= run_length + 8'd1;
+                        if (run_length + 8'd1 > best_length) begin
+                            best_length <= run_length + 8'd1;
+                            best_start  <= (run_length == 8'd0) ? tap : run_start;
+                        end
+                    end else begin
+                        run_length <= '0;
+                    end
+                    tap   <= tap + 8'd1;
+                    if (tap == 8'(TAP_COUNT - 1)) state <= S_CENTER;
+                    else                          state <= S_SCAN_TAP;
+                end
+
+                S_CENTER: begin
+                    if (best_length == 8'd0) begin
+                        error_code <= E_NO_EYE;
+                        state      <= S_FAIL;
+                    end else begin
+                        cmd_op    <= OP_TAP;
+                        cmd_tap   <= 7'(best_start + best_length / 8'd2);
+                        if (adc) after_cmd <= S_EDGE;
+                        else     after_cmd <= S_NEXT_ADC;
+                        state     <= S_ISSUE;
+                        if (adc) begin
+                            tap_1 <= 7'(best_start + best_length / 8'd2);
+                            eye_1 <= best_length;
+                        end else begin
+                            tap_0 <= 7'(best_start + best_length / 8'd2);
+                            eye_0 <= best_length;
+                        end
+                    end
+                end
+
+                // word alignment on the first adc's frame lane
+                S_EDGE: begin
+                    cmd_op    <= OP_EDGE;
+                    cmd_adc   <= 1'b0;
+                    after_cmd <= S_EDGE_CHECK;
+                    state     <= S_ISSUE;
+                end
+
+                S_EDGE_CHECK: begin
+                    if (!result[15]) begin
+                        error_code <= E_NO_EDGE;
+                        state      <= S_FAIL;
+                    end else if (result[1]) begin
+                        if (slips == 2'd3) begin
+                            error_code <= E_SLIPS;
+                            state      <= S_FAIL;
+                        end else begin
+                            slips     <= slips + 2'd1;
+                            cmd_op    <= OP_SLIP;
+                            after_cmd <= S_EDGE;
+                            state     <= S_ISSUE;
+                        end
+                    end else begin
+                        cmd_op    <= OP_ALIGN;
+                        after_cmd <= S_ALIGN_CHECK;
+                        state     <= S_ISSUE;
+                    end
+                end
+
+                S_ALIGN_CHECK: begin
+                    if (!result[15]) begin
+                        error_code <= E_ALIGN;
+                        state      <= S_FAIL;
+                    end else begin
+                        edge_0        <= result[3:0];
+                        edge_1        <= result[7:4];
+                        reader_enable <= 1'b1;
+                        timer         <= '0;
+                        state         <= S_ENABLE;
+                    end
+                end
+
+                S_ENABLE: begin
+                    if (running_sync) begin
+                        busy  <= 1'b0;
+                        done  <= 1'b1;
+                        state <= S_DONE;
+                    end else if (timer == 13'(RUN_TIMEOUT)) begin
+                        error_code <= E_READER;
+                        state      <= S_FAIL;
+                    end
+                end
+
+                // one command round trip
+                S_ISSUE: begin
+                    cmd_req <= ~cmd_req;
+                    timer   <= '0;
+                    state   <= S_WAIT_ACK;
+                end
+
+                S_WAIT_ACK: begin
+                    if (ack_sync != ack_seen) begin
+                        ack_seen <= ack_sync;
+                        result   <= cmd_result;
+                        state    <= after_cmd;
+                    end else if (timer == 13'(ACK_TIMEOUT)) begin
+                        error_code <= E_NO_CLOCK;
+                        state      <= S_FAIL;
+                    end
+                end
+
+                default: state <= S_IDLE;
+            endcase
+
+            if (cap_reset_sync && state != S_IDLE && state != S_DONE && state != S_FAIL) begin
+                reader_enable <= 1'b0;
+                eclk_stop     <= 1'b1;
+                timer         <= '0;
+                state         <= S_STOP;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,2 @@
+# expect: already taken
+LOCATE COMP "led[0]" SITE "T7";

@@ -1,0 +1,2 @@
+# expect: a complement pin
+LOCATE COMP "adc_d[0]" SITE "U7";

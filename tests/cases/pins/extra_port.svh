@@ -1,0 +1,2 @@
+// expect: no LOCATE
+    output logic        buzzer,

@@ -1,0 +1,2 @@
+# expect: no IO_TYPE
+IOBUF PORT "led[0]" SLEWRATE=FAST;

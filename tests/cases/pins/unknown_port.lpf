@@ -1,0 +1,2 @@
+# expect: unknown port
+LOCATE COMP "led[9]" SITE "A7";

@@ -1,0 +1,2 @@
+# expect: mixed VCCIO
+IOBUF PORT "led[0]" IO_TYPE=LVCMOS33;
