@@ -1,0 +1,84 @@
+module cdc_reg_source #(
+    parameter int TIMEOUT_CYCLES = 256
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        start,
+    input  logic        write,
+    input  logic [23:0] addr,
+    input  logic [31:0] wdata,
+    output logic        done,
+    output logic [2:0]  status,
+    output logic [31:0] rdata,
+    output logic        blocked,
+
+    input  logic        target_reset,
+    output logic        x_req,
+    output logic        x_write,
+    output logic [23:0] x_addr,
+    output logic [31:0] x_wdata,
+    input  logic        x_ack,
+    input  logic        x_ack_ok,
+    input  logic [31:0] x_rdata
+);
+
+    localparam logic [2:0] ST_OK = 3'd0, ST_TIMEOUT = 3'd1, ST_IN_RESET = 3'd2;
+
+    logic ack_sync, reset_sync;
+    logic waiting, expired;
+    logic [$clog2(TIMEOUT_CYCLES+1)-1:0] count;
+
+    sync_bit #(.WIDTH(2)) sync (.clk(clk), .d({x_ack, target_reset}), .q({ack_sync, reset_sync}));
+
+    assign blocked = ack_sync != x_req;
+
+    always_ff @(posedge clk) begin
+        done <= 1'b0;
+
+        if (rst) begin
+            waiting <= 1'b0;
+            count   <= '0;
+        end else if (!waiting && start) begin
+            if (reset_sync) begin
+                done   <= 1'b1;
+                status <= ST_IN_RESET;
+            end else if (blocked) begin
+                done   <= 1'b1;
+                status <= ST_TIMEOUT;
+            end else begin
+                x_req   <= ~x_req;
+                x_write <= write;
+                x_addr  <= addr;
+                x_wdata <= wdata;
+                waiting <= 1'b1;
+                count   <= '0;
+                expired <= 1'b0;
+            end
+        end else if (waiting) begin
+            count   <= count + 1'b1;
+            expired <= count == ($bits(count))'(TIMEOUT_CYCLES - 2);
+
+            // x_ack_ok and x_rdata have been stable since before the toggle,
+            // and rdata is only used with ST_OK
+            if (ack_sync == x_req) begin
+                waiting <= 1'b0;
+                done    <= 1'b1;
+                status  <= x_ack_ok ? ST_OK : ST_IN_RESET;
+                rdata   <= x_rdata;
+            end else if (reset_sync) begin
+                waiting <= 1'b0;
+                done    <= 1'b1;
+                status  <= ST_IN_RESET;
+            end else if (expired) begin
+                waiting <= 1'b0;
+                done    <= 1'b1;
+                status  <= ST_TIMEOUT;
+            end
+        end
+    end
+
+    // the request toggle keeps its level through a bridge reset
+    initial x_req = 1'b0;
+
+endmodule
