@@ -53,16 +53,17 @@ def load_checks():
     return rules
 
 
-def read_table():
+def read_table(table=None):
+    table = Path(table) if table else TABLE
     rows = []
-    if TABLE.exists():
-        lines = TABLE.read_text().splitlines()
+    if table.exists():
+        lines = table.read_text().splitlines()
         if lines[0].split("\t") != COLUMNS:
-            sys.exit(f"{TABLE}: unexpected header")
+            sys.exit(f"{table}: unexpected header")
         for line in lines[1:]:
             fields = line.split("\t")
             if len(fields) != len(COLUMNS):
-                sys.exit(f"{TABLE}: cannot parse row: {line!r}")
+                sys.exit(f"{table}: cannot parse row: {line!r}")
             rows.append(dict(zip(COLUMNS, fields)))
     return rows
 
@@ -152,7 +153,7 @@ def plant(tree, row):
 
 
 def run(args):
-    rows = [r for r in read_table() if r["status"] == "active"]
+    rows = [r for r in read_table(args.table) if r["status"] == "active"]
     if args.ids:
         rows = [r for r in rows if r["id"] in args.ids.split(",")]
     if not rows:
@@ -194,6 +195,7 @@ def main():
     d.add_argument("--kind", choices=["rtl", "lpf"])
     r = sub.add_parser("run")
     r.add_argument("--ids")
+    r.add_argument("--table")
     r.add_argument("--work", default=str(ROOT / "build" / "faults"))
     r.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()

@@ -1,0 +1,25 @@
+.PHONY: synth pack pnr pnr-seeds bitstream pnr-report
+
+PNR_SEED ?= 1
+PNR_SEEDS ?= 1 2 3 4
+
+synth:
+	BUILD=$(BUILD) flow/full.sh synth
+
+pack:
+	BUILD=$(BUILD) flow/full.sh pack
+
+pnr:
+	BUILD=$(BUILD) flow/full.sh pnr $(PNR_SEED)
+	$(PYTHON) flow/pnr_summary.py $(BUILD)/full/seed$(PNR_SEED)
+
+# seeds side by side, nextpnr uses one core
+pnr-seeds: synth
+	for seed in $(PNR_SEEDS); do BUILD=$(BUILD) flow/full.sh pnr $$seed & done; wait
+	$(PYTHON) flow/pnr_summary.py $(foreach s,$(PNR_SEEDS),$(BUILD)/full/seed$(s))
+
+bitstream:
+	BUILD=$(BUILD) flow/full.sh bit $(PNR_SEED)
+
+CI_TARGETS += synth pack
+FULL_TARGETS += pnr-seeds bitstream
