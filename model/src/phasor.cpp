@@ -17,7 +17,8 @@ struct SeedTables {
     SeedTables() {
         for (int j = 0; j < kTableSize; ++j)
             sine[j] = uint32_t(std::llround(std::sin(M_PI / 2 * (j + 0.5) / kTableSize) * 16777216.0));
-        for (int j = 0; j < 64; ++j) {
+        // the angle reaches D >> 12 = -26..25 only, the rest stays zero
+        for (int j = 6; j < 58; ++j) {
             const double mid = double((j - 32) * 4096 + 2048);
             cubic[j] = int8_t(std::llround(mid * mid * mid * std::ldexp(1.0, -46) / 6));
         }
@@ -49,9 +50,9 @@ Cplx seed_fine(uint32_t theta) {
     const int64_t sine_angle = angle - tables().cubic[((angle >> 12) + 32) & 63];
 
     // second-order terms on narrow fabric products
-    const int64_t angle_short = rnd(angle, 5);
-    const int64_t c_operand = sat(rnd((c << 8) - (s >> 11) * angle_short, 15), 18);
-    const int64_t s_operand = sat(rnd((s << 8) + (c >> 11) * angle_short, 15), 18);
+    const int64_t angle_short = rnd(angle, 7);
+    const int64_t c_operand = sat(rnd((c << 3) - (s >> 14) * angle_short, 10), 18);
+    const int64_t s_operand = sat(rnd((s << 3) + (c >> 14) * angle_short, 10), 18);
 
     // two multipliers, units of 2^-40
     const int64_t sine = (s << 16) + sine_angle * c_operand;

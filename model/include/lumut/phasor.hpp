@@ -50,7 +50,7 @@ struct PhasorKnobs {
 void phasor_states(uint32_t theta0, int32_t delta, int offset, const PhasorKnobs& knobs,
                    std::array<Cplx, kBins>& states);
 
-// e of one phase step (Q-2.20 with the default knobs)
+// e of one phase step, units of 2^-20 with the default knobs
 Cplx phasor_step(int32_t delta, const PhasorKnobs& knobs = PhasorKnobs());
 
 // seed unit output before its final rounding, 26 fractional bits
