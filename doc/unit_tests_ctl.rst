@@ -162,8 +162,9 @@ checks the records before and after that span.
 In the CI set the reset ends four cycles before the next tick. The target
 ``unit-ctl-timebase-release`` ends it three cycles before the tick. On that
 tick ``wr_addr_l`` and ``wr_addr_r`` read 0 instead of ``0 - side_base``, so
-the two sides store that sample at different addresses. The target fails on
-the RTL of this checkout and is not in CI.
+the two sides stored that sample at different addresses. The timebase now
+follows the bases with its write addresses from reset until the first tick,
+and the target passes and runs in CI.
 
 Not covered: a full second of 30,000,000 ticks between PPS edges, a missing
 tick, a PPS edge during the arm computation or on the tick that ends a
@@ -256,7 +257,7 @@ Target                         Work
 ``unit-ctl-planted``           each testbench on a copy of its set with one
                                expected bit flipped, which must fail, in CI
 ``unit-ctl-timebase-release``  the timebase with the reset ending three cycles
-                               before a tick, fails at present, not in CI
+                               before a tick, in CI
 =============================  ==================================================
 
 A run passes only with a zero exit status, its own count line with N above

@@ -14,7 +14,7 @@ UNIT_CTL_FLAGS_PHASOR := -Irtl/phasor -GLATENCY=$(UNIT_CTL_PHASOR_LATENCY)
 UNIT_CTL_FLAGS_TIMEBASE :=
 UNIT_CTL_FLAGS_ETH := --timescale 1ns/1ps
 
-CI_TARGETS += unit-ctl unit-ctl-planted
+CI_TARGETS += unit-ctl unit-ctl-planted unit-ctl-timebase-release
 
 .PHONY: unit-ctl unit-ctl-phasor unit-ctl-timebase unit-ctl-eth unit-ctl-planted unit-ctl-timebase-release
 
@@ -95,7 +95,7 @@ unit-ctl-eth: $(UNIT_CTL)/eth/cases/done $(UNIT_CTL)/eth/obj/tb $(UNIT_CTL)/eth/
 	$(call UNIT_CTL_RUN,$(UNIT_CTL)/eth/icarus.log,$(call UNIT_CTL_ICARUS,eth) +dir=$(UNIT_CTL)/eth/cases \
 	    +phy_in=$(UNIT_CTL)/eth/cases/phy_in.hex)
 
-# the reset of the fourth run ends three cycles before a tick, this run fails on the RTL of this checkout
+# the reset of the fourth run ends three cycles before a tick
 unit-ctl-timebase-release: $(UNIT_CTL)/timebase/release/done $(UNIT_CTL)/timebase/obj/tb
 	$(call UNIT_CTL_RUN,$(UNIT_CTL)/timebase/release.run.log,$(call UNIT_CTL_VERILATOR,timebase) \
 	    +dir=$(UNIT_CTL)/timebase/release)

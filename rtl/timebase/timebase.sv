@@ -103,8 +103,10 @@ module timebase #(
             addr      <= 12'd0;
             wr_addr_l <= 12'd0;
             wr_addr_r <= 12'd0;
-        end else if (step) begin
-            addr      <= addr + 12'd1;
+        end else if (step || !tick_seen) begin
+            // until the first tick the step can fall on the tick itself, so the
+            // addresses follow the bases from reset on
+            if (step) addr <= addr + 12'd1;
             wr_addr_l <= addr - {10'd0, side_base_l};
             wr_addr_r <= addr - {10'd0, side_base_r};
         end
