@@ -279,20 +279,20 @@ samples of a side share one index, and that the station clock count at the
 tick less the side base less the index (modulo 256) equals its first value.
 It also decodes the six link lanes and checks a counting pattern.
 
-===  ============================================  ====================  =====  =====
-Run  Stimulus                                      ADC delays (ps)       Phase  Base
-===  ============================================  ====================  =====  =====
-0    first alignment                               0, 0, 300, 1689       2      1
-1    realign, second ADC 0.5 and 0.9 UI late       0, 1389, 300, 2800    2      1
-2    realign, other offsets                        700, 3200, 1100, 1100 2      1
-3    lone ``clk_dp`` reset in mid-traffic          unchanged             2      1
-4    lone left capture reset                       unchanged             2      1
-5    realign, all ADCs one ``clk_dp`` cycle later  8333 and up           3      2
-6    left frame lane held low for 300 ns           unchanged             3      2
-7    right bit clock stopped for 150 ns            unchanged             3      2
-8    station clock stopped 5 us in holdover,       as run 5              3      2
+===  ============================================  =====================  =====  =====
+Run  Stimulus                                      ADC delays (ps)        Phase  Base
+===  ============================================  =====================  =====  =====
+0    first alignment                               0, 0, 300, 1689        2      1
+1    realign, second ADC 0.5 and 0.9 UI late       0, 1389, 300, 2800     2      1
+2    realign, other offsets                        700, 3200, 1100, 1100  2      1
+3    lone ``clk_dp`` reset in mid-traffic          unchanged              2      1
+4    lone left capture reset                       unchanged              2      1
+5    realign, all ADCs one ``clk_dp`` cycle later  8333 and up            3      2
+6    left frame lane held low for 300 ns           unchanged              3      2
+7    right bit clock stopped for 150 ns            unchanged              3      2
+8    station clock stopped 5 us in holdover,       as run 5               3      2
      datapath reset, realign
-===  ============================================  ====================  =====  =====
+===  ============================================  =====================  =====  =====
 
 The latency stays at 12 samples (modulo 256) through all nine runs under
 Verilator and under Icarus. Runs 6 and 7 must raise ``frame_error`` and

@@ -73,14 +73,14 @@ stop the link.
 Edge clocks and dividers
 ------------------------
 
-========================  ===========  ===========  ============================
-Use                       Edge clock   Divider      Start-up
-========================  ===========  ===========  ============================
-left capture (ADC 0, 1)   bank 6 ECLK0 CLKDIV_L0    sequencer, stop and reset
-right capture (ADC 2, 3)  bank 3 ECLK1 CLKDIV_R1    sequencer, stop and reset
-link and ``clk_dp``       bank 3 ECLK0 CLKDIV_R0    runs from configuration
-spare                     --           CLKDIV_L1    --
-========================  ===========  ===========  ============================
+========================  ============  ===========  ============================
+Use                       Edge clock    Divider      Start-up
+========================  ============  ===========  ============================
+left capture (ADC 0, 1)   bank 6 ECLK0  CLKDIV_L0    sequencer, stop and reset
+right capture (ADC 2, 3)  bank 3 ECLK1  CLKDIV_R1    sequencer, stop and reset
+link and ``clk_dp``       bank 3 ECLK0  CLKDIV_R0    runs from configuration
+spare                     --            CLKDIV_L1    --
+========================  ============  ===========  ============================
 
 The edge clock indices are the ones nextpnr-ecp5 0.11.1 assigns in the ring
 build (``Promoted 'ring.eclk_link' to bank 3 ECLK0``, ``Promoted
