@@ -12,6 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: ci lint full
 ci: lint $(CI_TARGETS)
 	@echo "ci: all stages passed"
+	@echo "$(words $(LINT_TARGETS) $(sort $(CI_TARGETS))) passed, 0 failed"
 
 lint: $(LINT_TARGETS)
 
