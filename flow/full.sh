@@ -32,7 +32,8 @@ synth() {
 }
 
 pnr() {
-    local seed=$1 dir="$out/seed$seed" digest
+    local seed=$1
+    local dir="$out/seed$seed" digest
     mkdir -p "$dir"
     digest=$(hash_of "$out/tile.json" constraints/tile.lpf flow/full.sh flow/mult_shift_inputs.py)
     if fresh "$dir/stamp" "$digest" && [[ -s "$dir/report.json" ]]; then
