@@ -28,8 +28,11 @@ Findings on the plan
      - The two ADCs of a side share one capture clock from the first ADC's
        bit clock, every lane has a trained DELAYF, and the link takes bank 2
        ECLK1 with CLKDIV_R1.
-     - Open: full place and route with every clock primitive placed, and the
-       top-level test with the second ADC of a side at 0, 0.5 and 0.9 UI.
+     - Full place and route with every clock primitive placed
+       (``make pnr-seeds``, record ``runs/pnr-full-1.md``). The I/O ring test
+       (``make io-sim``) passes with the second ADC of a side 0, 0.5 and
+       0.9 UI after the first. Open: the same at top level (``tbtop-full``
+       scenarios ``second-adc-0ui`` and ``second-adc-swapped``).
    * - DR-2
      - An 18-bit rotator with 3-multiplier products accumulated about 3.5 LSB
        of the 16-bit weight over seven steps, and at R = 8 the seed unit was
@@ -38,30 +41,39 @@ Findings on the plan
      - The state advances as s + s*e with e = exp(j delta) - 1, held with at
        least 20 fractional bits, the residual is limited to 16 samples, and R
        comes from a schedule that counts every seed.
-     - Open: model sweep of the worst-case state error, and the seed-drop
-       assertion in the phasor generator.
+     - Closed. ``make phasor-sweep`` gives a worst state error of 0.327 LSB
+       against a bound of 0.616 LSB (``runs/phasor-sweep.md``). The seed-drop
+       assertion fires on a planted lag (``make phasor-dev-drop``) and stays
+       silent in every phasor test (``make unit-ctl``).
    * - DR-3
      - An 18+18-bit split output overflows the pre-add of a 3-multiplier
        complex product (a + b reaches 19 bits for a = b = -131,072).
      - medium
      - The split output is rounded to 17+17 bits in the model and the RTL.
-     - Open: top-level test with a full-scale tone on one antenna.
+     - The channel memory and beam lane unit tests pass bit for bit with a
+       full-scale tone on antenna 0 (``make unit-dp``, tone set). Open: the
+       top-level scenario ``full-scale-tone``.
    * - DR-4
      - A 2,731-cycle frame sent from a one-word-per-cycle source without a
        buffer runs dry at once.
      - medium
      - Eight frames of 64 bins per spectrum, each started when about a third
        is buffered, with a 256-word buffer.
-     - Open: top-level test that decodes every frame and checks cadence, CRC
-       and underrun.
+     - The link unit test checks every frame, CRC and a frame every 512
+       cycles, and the framer's buffer assertion fired at start offsets 164
+       and 251 (``make unit-dp``, ``doc/link.rst``). Open: the same at top
+       level (``tbtop-short``).
    * - DR-5
      - 30,000,000 mod 1024 = 896, so a tile that restarted one second later
        sat 128 samples off the other tiles at the same spectrum count.
      - high
      - Spectra lie on a 1024-sample grid from an epoch PPS, and the arm
        carries the PPS second number.
-     - Open: two top-level runs armed on different seconds that put the same
-       sample at the same spectrum count.
+     - The timebase and filter together put the same sample index at the
+       same count after arms on seconds 3 and 4 (``make front-dev``), and the
+       timebase unit test checks the first count and offset of ten arm
+       seconds (``make unit-ctl``). Open: the top-level scenario
+       ``arm-second-6`` against ``short``.
    * - DR-6
      - Choosing the capture read point again at every alignment lets a
        divider phase flip or synchronizer jitter change latency by one
@@ -69,16 +81,20 @@ Findings on the plan
      - high
      - ALIGNWD fixes the divider phase, and a crossing is absorbed by the
        side's coarse delay base. See also DR-12.
-     - Open: repeated realignment under swept lane and divider phase with
-       identical total latency.
+     - The I/O ring test keeps one latency through nine runs with
+       realignments, ADC phase offsets, divider start phases and lone resets
+       (``make io-sim``), and fails with a nominal write phase of 1
+       (``make io-sim-break``). Open: the top-level scenario ``realign``.
    * - DR-7
      - A glitch-free selector never leaves a stopped station clock, and a
        stop shorter than the detector lost samples without a flag.
      - medium
      - The selector switches at once, the supervisor reacts after 100 ns, and
        clk_dp checks one word per tick and every frame clock pattern.
-     - Open: station-clock stops of 150 ns and 1 ms with frames invalid
-       within one spectrum and resume on the next armed PPS.
+     - The supervisor test selects clk_hold 128 ns after a stop
+       (``make front-dev``), and the I/O ring test realigns after a 150 ns
+       bit clock stop and 5 us of holdover (``make io-sim``). Open: the
+       top-level scenario ``station-stop``.
    * - DR-8
      - A PHY link drop reset the supervisor and capture sequencer, and after
        a lone clk_dp reset a standing request toggle ran the last access
@@ -87,29 +103,36 @@ Findings on the plan
      - The supervisor and sequencer reset only on power-on and local PLL
        lock, and a handshake target loads its seen-request flop at reset
        release.
-     - Open: each domain reset alone in mid-traffic, with an access in the
-       first cycle after the reset and a check that no access runs twice.
+     - Lone resets in mid-traffic with an access in the first cycle after
+       them pass in the bridge test (clk_dp reset sweep, ``make host-dev``),
+       the beam and link test (``make beam-dev-reset``), the Ethernet test
+       and the I/O ring test. Open: the top-level scenario
+       ``datapath-reset``.
    * - DR-9
      - A coarse delay taken from beam 0 left other beams up to 255 samples in
        the phase slope, losing 0.22 dB.
      - high
      - The coarse delay is the rounded mean of the four beam delays, and the
        residual is limited to 16 samples and flagged.
-     - Open: model coherence sweep over the coarse range and residuals at the
-       limit.
+     - Closed. Worst loss 0.0150 dB over coarse delays 0 to 255 and
+       residuals to 16 samples; a set beyond the limit is flagged
+       (``make model-coherence``, ``runs/model-coherence.md``).
    * - DR-10
      - Negating the bin axis for an inverted band gave the conjugate weight
        and lost about 3 dB.
      - medium
      - Only the LO term changes sign for an inverted band.
-     - Open: model coherence run and a top-level bit-exact test with the
-       inversion flag set.
+     - The model coherence run with inversion loses 0.0066 dB, and 7.8 dB
+       with the sign ignored (``runs/model-coherence.md``). The phasor unit
+       test checks the inverted LO sign bit for bit. Open: the top-level
+       scenario ``inverted-band``.
    * - DR-11
      - Unrotated correlator data decorrelated under a drifting LO phase, so
        the delay fit failed.
      - medium
      - The correlator takes the weighted products of a calibration beam.
-     - Open: model one-second run recovering every delay within 0.02 sample.
+     - Closed. The one-second run recovers every delay within 0.0046 sample
+       (``make model-correlation``, ``runs/model-correlation.md``).
 
 Findings of the second reading
 ------------------------------
@@ -132,8 +155,11 @@ Findings of the second reading
      - Each side has a fixed nominal write phase and read point against the
        sample tick, and the base correction is taken against that constant
        at every alignment, the first one included.
-     - Open: capture test with the write phase on either side of the
-       boundary, equal total latency.
+     - Closed at I/O ring level. The base is taken against the fixed nominal
+       write phase at every alignment and the latency stays at 12 samples
+       through nine runs, including a one-cycle shift of every ADC that moves
+       the base (``make io-sim``); a nominal phase next to the boundary fails
+       (``make io-sim-break``).
    * - DR-13
      - The sample tick phase was taken from a 30 MHz PLL output outside the
        feedback loop, whose divider starts in any of four phases, so the
@@ -141,7 +167,10 @@ Findings of the second reading
      - high
      - The tick is found by sampling the station clock input itself on the
        falling edge of clk_dp after lock.
-     - Open: test with each divider start phase and identical PPS sample.
+     - The I/O ring test runs with several divider start phases and keeps
+       its latency (``make io-sim``). Open: a top-level check that the PPS
+       sample is the same for every start phase, and a bound on the routed
+       station clock paths (README known issues).
    * - DR-14
      - A four-tap filter whose history was written at the old coarse delay
        combines taps at two delays for three spectra after a step, losing up
@@ -151,8 +180,9 @@ Findings of the second reading
      - Every input has one 4096-word ring and the filter reads all four taps
        at the current delay, which changes at the spectrum boundary (48 EBR
        instead of 40).
-     - Open: filter test with a delay step against a reference that applies
-       the new delay to all taps.
+     - Closed. The filter unit test steps every input's delay at every
+       spectrum boundary and matches the model, which applies the new delay
+       to all four taps (``make unit-dp``, tone set).
    * - DR-15
      - A replay check on the last sequence number alone returned a stale
        reply to a new host session that restarted at 1, and executed a
@@ -160,4 +190,24 @@ Findings of the second reading
      - high
      - Requests carry a session identifier opened by an explicit exchange,
        and within a session only the next sequence number is executed.
-     - Open: Murphi message model with the counterexample as a bridge test.
+     - Closed. The message model passes and its last-number-only variant
+       fails with a request run twice (``make model``,
+       ``runs/model-murphi.md``); the counterexamples are bridge test cases
+       in ``tests/cases/host`` (``make host-dev``).
+   * - DR-16
+     - With the link on bank 2 and the right capture side on bank 3, the
+       place-and-route tool gave both edge clock 0 and the same divider, and
+       packing failed.
+     - medium
+     - The link moved to bank 3, a right-side 2.5 V bank, where the two
+       right dividers serve the capture side and the link.
+     - Full place and route with both right dividers placed
+       (``runs/pnr-full-1.md``), pin check (``make io-pins``).
+   * - DR-17
+     - The packer ties the unused shift inputs of every MULT18X18D to ground,
+       and on some multiplier sites those pins are reachable only from the
+       neighbouring block, so the full design failed to route.
+     - high
+     - A pre-route script leaves the shift inputs of multipliers that never
+       select them unconnected.
+     - Full place and route completes routing (``runs/pnr-full-1.md``).

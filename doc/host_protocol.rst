@@ -328,7 +328,9 @@ Signal          From       Width     Meaning
 
 The target synchronizes ``x_req`` with two flops that have no reset. When
 it sees a change it issues one ``reg_wr`` or ``reg_rd`` strobe, takes the
-read data two cycles later, sets ``x_ack_ok`` and then ``x_ack``. While the
+read data ``READ_LATENCY`` cycles later (two, and three on the clk_dp bus,
+set by ``DP_READ_LATENCY`` of ``host_port``), sets ``x_ack_ok`` and then
+``x_ack``. While the
 target is in reset it loads its seen-request flop from the synchronized
 request and clears ``x_ack_ok``, and in the following cycles it sets
 ``x_ack`` to the request. A toggle left standing by an earlier access is

@@ -106,7 +106,9 @@ Host address               Domain    Contents
 Inside a domain each unit has a target port with ``reg_wr``, ``reg_rd``,
 ``reg_addr`` (24 bits), ``reg_wdata`` (32 bits) and ``reg_rdata`` (32 bits),
 the read data being valid exactly two cycles after ``reg_rd``. Strobes last
-one cycle.
+one cycle. The clk_dp decoder registers the bus once before it decodes it,
+so on the clk_dp bus of the bridge read data come three cycles after
+``reg_rd``, and the bridge's clk_dp target waits that long.
 
 ===================  ===========================================
 clk_dp offset        Unit

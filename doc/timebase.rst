@@ -186,8 +186,11 @@ Datapath register decoder
 
 ``dp_regs`` takes the clk_dp register bus of the internal interfaces chapter
 from the bridge's target handshake and fans it out by offset. Strobes last
-one cycle and read data are valid exactly two cycles after ``reg_rd``. The
-bridge never asserts ``reg_wr`` and ``reg_rd`` on the same cycle.
+one cycle and read data are valid exactly three cycles after ``reg_rd``. The
+decoder registers the bus before it decodes it, because the bridge target
+and the unit targets are far apart on the die, and that register is the
+third cycle. The bridge never asserts ``reg_wr`` and ``reg_rd`` on the same
+cycle.
 
 Ports
 ~~~~~
@@ -199,7 +202,7 @@ Port                   Dir   Width     Meaning
 ``reg_rd``             in    1         read strobe
 ``reg_addr``           in    24        byte address in the clk_dp space
 ``reg_wdata``          in    32        write data
-``reg_rdata``          out   32        read data, two cycles after ``reg_rd``
+``reg_rdata``          out   32        read data, three cycles after ``reg_rd``
 ``unit_wr``            out   5         write strobe of unit target t
 ``unit_rd``            out   5         read strobe of unit target t
 ``unit_addr``          out   24        ``reg_addr`` passed through
@@ -235,8 +238,8 @@ clk_dp offset           Target              Served by
 0x08_0000..0xFF_FFFF    unmapped            reads return zero, writes are ignored
 ======================  ==================  ======================================
 
-A unit target t sees ``unit_wr[t]`` and ``unit_rd[t]`` on the same cycle as
-the bus strobe, with the full 24-bit ``unit_addr`` and ``unit_wdata``. It
+A unit target t sees ``unit_wr[t]`` and ``unit_rd[t]`` one cycle after the
+bus strobe, with the full 24-bit ``unit_addr`` and ``unit_wdata``. It
 returns ``unit_rdata[32t+31:32t]`` two cycles after its ``unit_rd``, and the
 decoder passes it through without a register. A unit that owns two windows
 (the phasor generator) takes the OR of both strobes. Reads of unused
@@ -290,9 +293,10 @@ Bit     FLAGS
 4       tick out of phase
 ======  =====================================================
 
-A flag raised on the cycle of its clear stays set. The arm pulse leaves the
-decoder one cycle after the write, so the timebase starts its computation
-two cycles after the bus strobe. Writes to read-only registers are ignored.
+A flag raised on the cycle on which its clear takes effect, one cycle after
+the bus strobe, stays set. The arm pulse leaves the decoder two cycles after
+the bus strobe, so the timebase starts its computation three cycles after
+it. Writes to read-only registers are ignored.
 
 ``domain_status`` carries status bits from other clock domains (for example
 a domain held in reset), which pass through two flops here.

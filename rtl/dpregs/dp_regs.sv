@@ -44,6 +44,18 @@ module dp_regs #(
 
     localparam int TARGETS = 5;
 
+    // bus register, so the decode and the read multiplexer start next to each other
+    logic        bus_wr, bus_rd;
+    logic [23:0] bus_addr;
+    logic [31:0] bus_wdata;
+
+    always_ff @(posedge clk) begin
+        bus_wr    <= reg_wr && !rst;
+        bus_rd    <= reg_rd && !rst;
+        bus_addr  <= reg_addr;
+        bus_wdata <= reg_wdata;
+    end
+
     // window decode
     typedef enum logic [2:0] {
         WIN_CONTROL, WIN_CAPTURE, WIN_DELAY, WIN_TARGET, WIN_NONE
@@ -54,19 +66,19 @@ module dp_regs #(
 
     always_comb begin
         target = 3'd0;
-        if (reg_addr[23:12] == 12'h000)
+        if (bus_addr[23:12] == 12'h000)
             window = WIN_CONTROL;
-        else if (reg_addr[23:12] == 12'h001)
+        else if (bus_addr[23:12] == 12'h001)
             window = WIN_CAPTURE;
-        else if (reg_addr[23:13] == 11'h001)
+        else if (bus_addr[23:13] == 11'h001)
             window = WIN_DELAY;
-        else if (reg_addr[23:16] == 8'h00) begin
+        else if (bus_addr[23:16] == 8'h00) begin
             window = WIN_TARGET;
             target = 3'd0;
-        end else if (reg_addr[23:16] <= 8'h03) begin
+        end else if (bus_addr[23:16] <= 8'h03) begin
             window = WIN_TARGET;
-            target = reg_addr[18:16];
-        end else if (reg_addr[23:18] == 6'h01) begin
+            target = bus_addr[18:16];
+        end else if (bus_addr[23:18] == 6'h01) begin
             window = WIN_TARGET;
             target = 3'd4;
         end else
@@ -74,15 +86,15 @@ module dp_regs #(
     end
 
     // unit targets see the bus in the same cycle
-    assign unit_addr  = reg_addr;
-    assign unit_wdata = reg_wdata;
+    assign unit_addr  = bus_addr;
+    assign unit_wdata = bus_wdata;
 
     always_comb begin
         unit_wr = '0;
         unit_rd = '0;
         if (window == WIN_TARGET) begin
-            unit_wr[target] = reg_wr;
-            unit_rd[target] = reg_rd;
+            unit_wr[target] = bus_wr;
+            unit_rd[target] = bus_rd;
         end
     end
 
@@ -99,22 +111,22 @@ module dp_regs #(
     logic [15:0] count_high;
     logic        control_write;
 
-    assign control_write = reg_wr && window == WIN_CONTROL;
+    assign control_write = bus_wr && window == WIN_CONTROL;
 
     always_ff @(posedge clk) begin
-        arm <= control_write && reg_addr[11:2] == 10'h002 && reg_wdata[0];
+        arm <= control_write && bus_addr[11:2] == 10'h002 && bus_wdata[0];
 
         if (control_write) begin
-            case (reg_addr[11:2])
-                10'h001: arm_second  <= reg_wdata;
-                10'h005: tile_number <= reg_wdata[15:0];
-                10'h006: inverted    <= reg_wdata[0];
+            case (bus_addr[11:2])
+                10'h001: arm_second  <= bus_wdata;
+                10'h005: tile_number <= bus_wdata[15:0];
+                10'h006: inverted    <= bus_wdata[0];
                 default: ;
             endcase
         end
 
         // a flag raised in the cycle of its clear stays set
-        flags <= (control_write && reg_addr[11:2] == 10'h004 ? flags & ~reg_wdata[4:0] : flags)
+        flags <= (control_write && bus_addr[11:2] == 10'h004 ? flags & ~bus_wdata[4:0] : flags)
                | {tick_error, cap_error, phase_error, clock_lost_sync, pps_error};
 
         if (rst) begin
@@ -135,7 +147,7 @@ module dp_regs #(
         local_data = 32'd0;
         case (window)
             WIN_CONTROL:
-                case (reg_addr[11:2])
+                case (bus_addr[11:2])
                     10'h000: local_data = IDENT;
                     10'h001: local_data = arm_second;
                     10'h003: local_data = {20'd0, side_base_r, side_base_l, 2'd0, cap_error,
@@ -155,16 +167,16 @@ module dp_regs #(
                 endcase
             WIN_CAPTURE:
                 for (int w = 0; w < CAP_WORDS; w++)
-                    if (reg_addr[11:2] == 10'(w)) local_data = cap_status[32*w +: 32];
+                    if (bus_addr[11:2] == 10'(w)) local_data = cap_status[32*w +: 32];
             WIN_DELAY:
                 for (int i = 0; i < 16; i++)
-                    if (reg_addr[12:2] == 11'(i)) local_data = {24'd0, delay_active[8*i +: 8]};
+                    if (bus_addr[12:2] == 11'(i)) local_data = {24'd0, delay_active[8*i +: 8]};
             default: ;
         endcase
     end
 
     always_ff @(posedge clk) begin
-        if (reg_rd && window == WIN_CONTROL && reg_addr[11:2] == 10'h008)
+        if (bus_rd && window == WIN_CONTROL && bus_addr[11:2] == 10'h008)
             count_high <= count[47:32];
         local_q1  <= local_data;
         local_q2  <= local_q1;

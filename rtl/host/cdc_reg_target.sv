@@ -1,4 +1,6 @@
-module cdc_reg_target (
+module cdc_reg_target #(
+    parameter int READ_LATENCY = 2
+) (
     input  logic        clk,
     input  logic        rst,
 
@@ -19,7 +21,7 @@ module cdc_reg_target (
 
     logic req_sync;
     logic seen;
-    logic [1:0] step;
+    logic [2:0] step;
     logic busy;
 
     sync_bit sync (.clk(clk), .d(x_req), .q(req_sync));
@@ -39,7 +41,7 @@ module cdc_reg_target (
             if (req_sync != seen) begin
                 seen      <= req_sync;
                 busy      <= 1'b1;
-                step      <= 2'd0;
+                step      <= 3'd0;
                 reg_wr    <= x_write;
                 reg_rd    <= !x_write;
                 reg_addr  <= x_addr;
@@ -48,15 +50,15 @@ module cdc_reg_target (
         end else begin
             step <= step + 1'b1;
 
-            // read data is valid two cycles after the strobe
-            if (step == 2'd2) begin
+            // read data is valid READ_LATENCY cycles after the strobe
+            if (step == 3'(READ_LATENCY)) begin
                 x_ack_ok <= 1'b1;
                 if (!x_write)
                     x_rdata <= reg_rdata;
             end
 
             // acknowledge one cycle after the data and the flag settle
-            if (step == 2'd3) begin
+            if (step == 3'(READ_LATENCY + 1)) begin
                 x_ack <= seen;
                 busy  <= 1'b0;
             end

@@ -1,6 +1,7 @@
 module host_port #(
     parameter int QUIET_CYCLES   = 250_000_000,
-    parameter int TIMEOUT_CYCLES = 256
+    parameter int TIMEOUT_CYCLES = 256,
+    parameter int DP_READ_LATENCY = 3
 ) (
     input  logic        clk_eth,
     input  logic        rst_eth,
@@ -114,7 +115,7 @@ module host_port #(
         .supervisor_gap, .supervisor_return, .tile_mac, .tile_ip
     );
 
-    cdc_reg_target dp_target (
+    cdc_reg_target #(.READ_LATENCY(DP_READ_LATENCY)) dp_target (
         .clk(clk_dp), .rst(rst_dp),
         .x_req(dp_req), .x_write(dp_write), .x_addr(dp_addr), .x_wdata(dp_wdata),
         .x_ack(dp_ack), .x_ack_ok(dp_ack_ok), .x_rdata(dp_rdata),

@@ -71,7 +71,7 @@ module dpregs_tb;
         reg_wr = 1'b0;
     endtask
 
-    // the strobe is sampled at the end of cycle c, the data are checked in c + 2
+    // the strobe is sampled at the end of cycle c, the data are checked in c + 3
     task automatic read_check(input logic [23:0] addr, input logic [31:0] expected);
         @(negedge clk);
         reg_rd = 1'b1;
@@ -79,6 +79,7 @@ module dpregs_tb;
         @(negedge clk);
         reg_rd = 1'b0;
         reg_addr = 24'hffffff;
+        @(posedge clk);
         @(posedge clk);
         #1;
         if (reg_rdata !== expected)
@@ -112,7 +113,7 @@ module dpregs_tb;
         if (tile_number != 16'h17 || !inverted || arm_second != 32'd1_000_001) fail("outputs");
         write(24'h000008, 32'h0);
         write(24'h000008, 32'h1);
-        repeat (2) @(posedge clk);
+        repeat (3) @(posedge clk);
         if (arms != 1) fail($sformatf("%0d arm pulses", arms));
         read_check(24'h00000c, 32'h0000_0901);
         read_check(24'h00001c, 32'h0000_005a);
@@ -135,9 +136,10 @@ module dpregs_tb;
         reg_wr = 1'b1;
         reg_addr = 24'h000010;
         reg_wdata = 32'h1f;
-        cap_error = 1'b1;
         @(negedge clk);
         reg_wr = 1'b0;
+        cap_error = 1'b1;
+        @(negedge clk);
         cap_error = 1'b0;
         read_check(24'h000010, 32'h8);
         write(24'h000010, 32'h8);
@@ -162,6 +164,7 @@ module dpregs_tb;
         read_check(24'hfffffc, 32'h0);
         write(24'h030008, 32'hfeed_0003);
         write(24'h010000, 32'hfeed_0001);
+        @(posedge clk);
         @(posedge clk);
         if (target_writes[3] !== 32'hfeed_0003 || target_writes[1] !== 32'hfeed_0001)
             fail("target writes");

@@ -4,15 +4,15 @@ The bit-exact model ran 29297 spectra from ADC words through the calibration cor
 
 Command: `make model-correlation`
 
-Commit: `32b7ea6e1937e3843300569394a2921605fab7c9`, working tree with uncommitted model changes
+Commit: `98bd21f1419a0dc688e2c34f987d456ba05e5a8c`
 
 Phasor generator source: `model/src/phasor.cpp`
 
 | Variant | Spectra | Frozen | Worst error (samples) | Amplitude spread | Run time (s) | Expected | Result |
 |---|---|---|---|---|---|---|---|
-| drifting-lo | 29297 | yes | 0.0046 | 0.991 | 186 | within 0.02, spread 0.9 | as expected |
-| drifting-lo-inverted | 29297 | yes | 0.0045 | 0.994 | 189 | within 0.02, spread 0.9 | as expected |
-| control-no-lo-terms | 29297 | yes | 0.0459 | 0.028 | 207 | fails a criterion | as expected |
+| drifting-lo | 29297 | yes | 0.0046 | 0.991 | 217 | within 0.02, spread 0.9 | as expected |
+| drifting-lo-inverted | 29297 | yes | 0.0045 | 0.994 | 213 | within 0.02, spread 0.9 | as expected |
+| control-no-lo-terms | 29297 | yes | 0.0459 | 0.028 | 215 | fails a criterion | as expected |
 
 ## drifting-lo
 

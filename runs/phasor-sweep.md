@@ -1,7 +1,7 @@
 # Phasor recursion error sweep
 
-Command: `phasor_sweep --full --jobs 2 --record runs/phasor-sweep.md`, 258 s on 2 threads.
-Commit: e71b30305722b2687c54567e8d0a34f25f00fb62, with uncommitted changes in the model or the phasor RTL.
+Command: `phasor_sweep --full --jobs 2 --record runs/phasor-sweep.md`, 301 s on 2 threads.
+Commit: 98bd21f1419a0dc688e2c34f987d456ba05e5a8c.
 
 The seed unit was checked at every phase of the first quadrant and e at every phase step of the residual range. The recursion was run over whole spectra of random phasors, half of them with the phase step within 4096 of the limit, on every lane offset.
 
