@@ -7,29 +7,28 @@ import zlib
 
 import numpy as np
 
-UNITS = [
-    ("capture", (230, 159, 0)),
-    ("pfb", (86, 180, 233)),
-    ("fft", (0, 158, 115)),
-    ("chanmem", (240, 228, 66)),
-    ("phasor", (0, 114, 178)),
-    ("beam", (213, 94, 0)),
-    ("link", (204, 121, 167)),
-    ("host", (120, 120, 120)),
-    ("eth", (60, 60, 60)),
-    ("timebase", (150, 80, 40)),
-    ("supervisor", (150, 80, 40)),
-]
-OTHER = (190, 190, 190)
+# first name of the instance path in tile_top, and its colour
+UNITS = {
+    "ring": ("capture and clocks", (230, 159, 0)),
+    "filter": ("coarse delay and filter", (86, 180, 233)),
+    "g_fft": ("FFTs", (0, 158, 115)),
+    "channels": ("channel memory", (240, 228, 66)),
+    "phasors": ("phasor generator", (0, 114, 178)),
+    "beams": ("beam lanes", (213, 94, 0)),
+    "framer": ("link framer", (204, 121, 167)),
+    "host": ("register bridge", (110, 110, 110)),
+    "ethernet": ("Ethernet port", (40, 40, 40)),
+    "time_base": ("timebase", (150, 80, 40)),
+    "registers": ("datapath registers", (150, 80, 40)),
+    "supervisor": ("supervisor", (150, 80, 40)),
+}
+OTHER = (200, 200, 200)
 SCALE = 4
 
 
 def unit_colour(name):
-    lower = name.lower()
-    for key, colour in UNITS:
-        if key in lower:
-            return colour
-    return OTHER
+    first = name.split(".")[0].split("[")[0]
+    return UNITS[first][1] if first in UNITS else OTHER
 
 
 def write_png(path, image):
