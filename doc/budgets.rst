@@ -66,21 +66,22 @@ Phasor recursion and seed schedule
 ----------------------------------
 
 The phasor generator chapter derives R and the widths and bounds the error
-of the recursion state. The figures used here are those of the RTL: the
-state is 24 bits per part (Q1.22), the step e = exp(j delta) - 1 is held with
-25 bits per part, the residual delay is limited to 16 samples, and R is 9.
+of the recursion state. The state is 24 bits per part (Q1.22), the step
+e = exp(j delta) - 1 is held with 20 fractional bits (the most that fit the
+18-bit multiplier port at the residual limit of 16 samples), and R is 9.
 
-A phasor is seeded at bin 0 and again every R bins, at k = 0, 9, ..., 504.
-That is ``floor(511/9) + 1`` = 57 seeds per phasor and spectrum. The seed
-unit produces one value per cycle for 64 phasors, and in addition the 64
-values of e per spectrum::
+Lane q is reseeded at the bins ``k = q + 1 (mod 9)``, so in every cycle at
+most one lane needs a seed. The bins ``k = 0 (mod 9)`` carry the 64 bin-0
+seeds and the 64 values of e of the next spectrum::
 
-   64 x 57 + 64 = 3,712 cycles of 4,096
+   8 antennas x 455 bins + 64 + 64 = 3,768 cycles of 4,096
 
-which leaves 384 cycles (9.4%) free. At R = 8 the seeds alone would need
-64 x 64 = 4,096 cycles, every cycle of the spectrum, so R = 9 is the smallest
-reseed interval that fits. The error bound of the state over R - 1 = 8 steps
-is given in the phasor generator chapter and measured by the model.
+which leaves 328 cycles (8.0%) free. At R = 8 the reseeds alone would take
+4,032 cycles and the next spectrum's 128 values would not fit, so R = 9 is
+the smallest interval that does. No phasor goes more than R - 1 = 8 steps
+from its last seed. The worst state error over the full delay and fringe
+range is 0.327 LSB of the 16-bit weight, against a derived bound of
+0.616 LSB (``runs/phasor-sweep.md``).
 
 Correlator accumulator
 ----------------------
@@ -186,15 +187,19 @@ Interval                                                    Cycles       us     
 ADC pins to the ring write of the sample                    at most 120  1.0       capture (budget figure)
 ring write to the last filter word (4 L0 + 15, L0 = 4)      31           0.26      coarse delay and filter
 last filter word to the last FFT word                       4,125        34.38     FFT
-last FFT word to the last channel word (4,098 + 22)         4,120        34.33     channel memory
+FFT outputs to the channel memory, two registers            2            0.02      top level
+last FFT word to the last channel word (4,098 + 28)         4,126        34.38     channel memory
 last channel word to the last beam word                     24           0.20      beam lanes
 last beam word to the last link word of frame 7             19           0.16      beam link
 link word register and ODDRX2F                              3            0.03      ports
-total                                                       8,442        70.35
+total                                                       8,450        70.42
 ==========================================================  ===========  ========  ===========================
 
 The total is 70.4 us against the limit of 200 us, a margin of 129.6 us.
-The channel memory term uses CHAN_LATENCY = PHASOR_LATENCY = 22, which the
+The two registers between the FFTs and the channel memory sit in the top
+level, because the FFTs are placed at the sides of the die and the channel
+memory in the middle.
+The channel memory term uses CHAN_LATENCY = PHASOR_LATENCY = 28, which the
 beam lanes need for weight alignment. The beam link term is the first link
 word of frame 7 at 183 cycles after its first beam word, plus 347 cycles to
 its last link word, less the 511 cycles from the first to the last beam
@@ -226,7 +231,7 @@ LVDS capture, coarse delay, filter      5,500      44         16          50    
                                                                                                    filter, run 4)
 FFT with real-pair split (2)            9,500      20         32          20          32           8,486 (FFT, seed 1, 2 x 4,243)
 banked channel memory                   2,500      32         0           32          0            1,144 (channel memory)
-delay and fringe phasor generator       6,000      4          26          4           26           no run
+delay and fringe phasor generator       6,000      4          26          4           26           7,064 (seed 1)
 matrix beamformer and requantizer       7,000      8          24          4           24           5,238 (beam lanes, run 4)
 calibration correlator                  4,500      32         8           32          8            no run
 beam output link                        3,000      0          0           0           0            1,251 (link framer, run 2)
