@@ -1,6 +1,6 @@
 FRONT_BUILD := $(BUILD)/front
 FRONT_COEFFS := rtl/tables/pfb_coeffs.hex
-FRONT_PFB_RTL := rtl/pfb/pfb_ring.sv rtl/pfb/pfb_coeff_rom.sv rtl/pfb/pfb.sv
+FRONT_PFB_RTL := rtl/pfb/pfb_ring.sv rtl/pfb/pfb_coeff_rom.sv rtl/pfb/pfb_mult.sv rtl/pfb/pfb.sv
 FRONT_TIMEBASE_RTL := rtl/timebase/timebase.sv
 FRONT_DPREGS_RTL := rtl/dpregs/dp_regs.sv
 FRONT_SUPERVISOR_RTL := rtl/supervisor/freq_meter.sv rtl/supervisor/clock_supervisor.sv

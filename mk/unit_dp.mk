@@ -3,7 +3,7 @@ UNIT_DP_VECTORS := $(UNIT_DP)/vectors
 UNIT_DP_CASES := $(UNIT_DP)/cases
 UNIT_DP_LOST_FRAME := 21
 
-UNIT_DP_PFB_SRC := tb/unit/pfb/tb_unit_pfb.sv rtl/pfb/pfb_ring.sv rtl/pfb/pfb_coeff_rom.sv rtl/pfb/pfb.sv
+UNIT_DP_PFB_SRC := tb/unit/pfb/tb_unit_pfb.sv rtl/pfb/pfb_ring.sv rtl/pfb/pfb_coeff_rom.sv rtl/pfb/pfb_mult.sv rtl/pfb/pfb.sv
 UNIT_DP_FFT_SRC := tb/unit/fft/tb_unit_fft.sv rtl/fft/fft_mult.sv rtl/fft/fft_delay.sv rtl/fft/fft_twiddle_rom.sv \
     rtl/fft/fft_stage.sv rtl/fft/fft_rotate.sv rtl/fft/fft_r22.sv
 UNIT_DP_CHANMEM_SRC := tb/unit/chanmem/tb_unit_chanmem.sv rtl/chanmem/chanmem_bank.sv rtl/chanmem/chanmem.sv

@@ -164,24 +164,25 @@ module pfb #(
     end
 
     for (genvar k = 0; k < INPUTS; k++) begin : g_tap
-        logic signed [11:0] x_copy;
-        logic signed [17:0] h_copy;
+        // a 12 x 18 product never reaches bit 30
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [35:0] full_product;
+        /* verilator lint_on UNUSEDSIGNAL */
         logic signed [29:0] product;
         logic signed [31:0] acc;
         logic signed [18:0] scaled;
 
-        // Keep one copy of both operands per multiplier, so the placer can put
-        // it beside the MULT18X18D. Merged copies leave the route and the
-        // multiplier delay in one cycle, which misses 160 MHz.
-        (* keep *)
-        always_ff @(posedge clk) begin
-            x_copy <= ring_data[12*k +: 12];
-            h_copy <= coeff;
-        end
+        // The operand and product registers sit inside the MULT18X18D. As fabric
+        // registers they were placed apart from the block, and the full design
+        // missed 120 MHz on the route plus the multiplier delay.
+        pfb_mult multiplier (
+            .clk,
+            .a({{6{ring_data[12*k + 11]}}, ring_data[12*k +: 12]}),
+            .b(coeff),
+            .y(full_product)
+        );
 
-        always_ff @(posedge clk) begin
-            product <= 30'(x_copy * h_copy);
-        end
+        assign product = full_product[29:0];
 
         // the rounding constant is preloaded with the first tap
         always_ff @(posedge clk) begin
