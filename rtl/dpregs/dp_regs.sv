@@ -138,48 +138,72 @@ module dp_regs #(
         end
     end
 
-    // local read data, two cycles like every target
-    logic [31:0]          local_data, local_q1, local_q2;
-    window_t              window_q1, window_q2;
-    logic [2:0]           target_q1, target_q2;
-
-    always_comb begin
-        local_data = 32'd0;
-        case (window)
-            WIN_CONTROL:
-                case (bus_addr[11:2])
-                    10'h000: local_data = IDENT;
-                    10'h001: local_data = arm_second;
-                    10'h003: local_data = {20'd0, side_base_r, side_base_l, 2'd0, cap_error,
-                                           phase_error, clock_lost_sync, timing_lost, armed, running};
-                    10'h004: local_data = {27'd0, flags};
-                    10'h005: local_data = {16'd0, tile_number};
-                    10'h006: local_data = {31'd0, inverted};
-                    10'h007: local_data = {24'd0, domain_sync};
-                    10'h008: local_data = count[31:0];
-                    10'h009: local_data = {16'd0, count_high};
-                    10'h00a: local_data = first_count[31:0];
-                    10'h00b: local_data = {16'd0, first_count[47:32]};
-                    10'h00c: local_data = {22'd0, first_offset};
-                    10'h00d: local_data = pps_count;
-                    10'h00e: local_data = {24'd0, unit_status};
-                    default: ;
-                endcase
-            WIN_CAPTURE:
-                for (int w = 0; w < CAP_WORDS; w++)
-                    if (bus_addr[11:2] == 10'(w)) local_data = cap_status[32*w +: 32];
-            WIN_DELAY:
-                for (int i = 0; i < 16; i++)
-                    if (bus_addr[12:2] == 11'(i)) local_data = {24'd0, delay_active[8*i +: 8]};
-            default: ;
-        endcase
-    end
+    // local copies of the status inputs, so the read multiplexer is not
+    // spread over the die between the units that drive them
+    logic [47:0]             count_r, first_count_r;
+    logic [9:0]              first_offset_r;
+    logic [31:0]             pps_count_r;
+    logic [7:0]              unit_status_r;
+    logic [11:0]             state_r;
+    logic [32*CAP_WORDS-1:0] cap_status_r;
+    logic [127:0]            delay_active_r;
 
     always_ff @(posedge clk) begin
+        count_r        <= count;
+        first_count_r  <= first_count;
+        first_offset_r <= first_offset;
+        pps_count_r    <= pps_count;
+        unit_status_r  <= unit_status;
+        state_r        <= {side_base_r, side_base_l, 2'd0, cap_error, phase_error,
+                           clock_lost_sync, timing_lost, armed, running};
+        cap_status_r   <= cap_status;
+        delay_active_r <= delay_active;
+    end
+
+    // local read data in two steps, the word within each window, then the window
+    logic [31:0] control_word, capture_word, delay_word, local_q2;
+    window_t     window_q1, window_q2;
+    logic [2:0]  target_q1, target_q2;
+
+    always_ff @(posedge clk) begin
+        control_word <= 32'd0;
+        if (bus_addr[11:6] == 6'd0)
+            case (bus_addr[5:2])
+                4'h0: control_word <= IDENT;
+                4'h1: control_word <= arm_second;
+                4'h3: control_word <= {20'd0, state_r};
+                4'h4: control_word <= {27'd0, flags};
+                4'h5: control_word <= {16'd0, tile_number};
+                4'h6: control_word <= {31'd0, inverted};
+                4'h7: control_word <= {24'd0, domain_sync};
+                4'h8: control_word <= count_r[31:0];
+                4'h9: control_word <= {16'd0, count_high};
+                4'ha: control_word <= first_count_r[31:0];
+                4'hb: control_word <= {16'd0, first_count_r[47:32]};
+                4'hc: control_word <= {22'd0, first_offset_r};
+                4'hd: control_word <= pps_count_r;
+                4'he: control_word <= {24'd0, unit_status_r};
+                default: ;
+            endcase
+
+        capture_word <= 32'd0;
+        for (int w = 0; w < CAP_WORDS; w++)
+            if (bus_addr[11:2] == 10'(w)) capture_word <= cap_status_r[32*w +: 32];
+
+        delay_word <= 32'd0;
+        for (int i = 0; i < 16; i++)
+            if (bus_addr[12:2] == 11'(i)) delay_word <= {24'd0, delay_active_r[8*i +: 8]};
+
         if (bus_rd && window == WIN_CONTROL && bus_addr[11:2] == 10'h008)
-            count_high <= count[47:32];
-        local_q1  <= local_data;
-        local_q2  <= local_q1;
+            count_high <= count_r[47:32];
+
+        case (window_q1)
+            WIN_CONTROL: local_q2 <= control_word;
+            WIN_CAPTURE: local_q2 <= capture_word;
+            WIN_DELAY:   local_q2 <= delay_word;
+            default:     local_q2 <= 32'd0;
+        endcase
+
         window_q1 <= window;
         window_q2 <= window_q1;
         target_q1 <= target;
