@@ -758,7 +758,7 @@ module host_engine #(
     // the reply buffer read takes two cycles, so up to two bytes are in flight
     // besides the three in the queue
     logic issue_done;
-    wire  issue = tx_busy && !issue_done && fifo_count <= 4'd2;
+    wire  issue = tx_busy && !issue_done && (fifo_count + {3'd0, in_flight[0]} + {3'd0, in_flight[1]}) <= 4'd6;
 
     assign reply_raddr     = 11'(tx_issue - 16'(HEADER));
     assign udp_tx_valid    = fifo_count != 4'd0;

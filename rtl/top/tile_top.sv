@@ -1,9 +1,11 @@
 module tile_top #(
     parameter int TICKS_PER_SECOND = 30_000_000,
-    parameter int PPS_LAG = 12,
+    parameter int PPS_LAG = 10,
     parameter int SUPERVISOR_GATE_CYCLES = 125_000,
     parameter int SUPERVISOR_LOCK_TIMEOUT = 1_250_000,
-    parameter int CHAN_LATENCY = 28
+    parameter int CHAN_LATENCY = 28,
+    parameter int QUIET_CYCLES = 250_000_000,
+    parameter int CAPTURE_START_WAIT = 1024
 ) (
 `include "tile_ports.svh"
 );
@@ -62,16 +64,21 @@ module tile_top #(
         cap_reset_r <= rst_eth || cap_reset_req_r || host_reset[3];
     end
 
-    // capture starts after every supervisor reset and on host request
-    logic cap_reset_seen;
+    // capture starts after every capture reset and on host request. The start
+    // waits CAPTURE_START_WAIT cycles after the reset ends, because a start
+    // that meets the release of the capture domains trains on stopped lanes.
+    logic [$clog2(CAPTURE_START_WAIT+1)-1:0] start_wait;
+    logic                                    cap_reset_any;
+
+    assign cap_reset_any = cap_reset_l || cap_reset_r;
 
     always_ff @(posedge clk_eth) begin
-        if (rst_eth) begin
-            cap_reset_seen <= 1'b0;
-            capture_start  <= 1'b0;
+        if (rst_eth || cap_reset_any) begin
+            start_wait    <= ($bits(start_wait))'(CAPTURE_START_WAIT);
+            capture_start <= 1'b0;
         end else begin
-            cap_reset_seen <= cap_reset_l || cap_reset_r;
-            capture_start  <= host_capture_start || (cap_reset_seen && !(cap_reset_l || cap_reset_r));
+            if (start_wait != 0) start_wait <= start_wait - 1'b1;
+            capture_start <= host_capture_start || start_wait == 1;
         end
     end
 
@@ -122,8 +129,10 @@ module tile_top #(
     logic [31:0] pps_count;
     logic        cap_error, phase_error;
 
-    assign cap_error   = (|side_word_error) || (|side_frame_error) || tick_slip || tick_missing;
-    assign phase_error = 1'b0;
+    // a side that is not running delivers no samples, so its spectra are disturbed
+    assign cap_error   = (|side_word_error) || (|side_frame_error) || tick_slip || tick_missing ||
+                         !capture_valid;
+    assign phase_error = |side_step;
 
     timebase #(
         .TICKS_PER_SECOND(TICKS_PER_SECOND),
@@ -357,7 +366,9 @@ module tile_top #(
         station_present, timing_lost_eth
     };
 
-    host_port host (
+    host_port #(
+        .QUIET_CYCLES(QUIET_CYCLES)
+    ) host (
         .clk_eth, .rst_eth, .clk_dp, .rst_dp, .clk_hr, .rst_hr,
         .udp_rx_valid, .udp_rx_data, .udp_rx_first, .udp_rx_last, .udp_rx_error,
         .udp_rx_src_ip, .udp_rx_src_port,
