@@ -31,8 +31,10 @@ Findings on the plan
      - Full place and route with every clock primitive placed
        (``make pnr-seeds``, record ``runs/pnr-full-1.md``). The I/O ring test
        (``make io-sim``) passes with the second ADC of a side 0, 0.5 and
-       0.9 UI after the first. Open: the same at top level (``tbtop-full``
-       scenarios ``second-adc-0ui`` and ``second-adc-swapped``).
+       0.9 UI after the first, and the top-level scenarios ``short``,
+       ``second-adc-0ui`` and ``second-adc-swapped`` pass bit for bit
+       (``make tbtop-full``). Closed, with timing still open for the whole
+       device.
    * - DR-2
      - An 18-bit rotator with 3-multiplier products accumulated about 3.5 LSB
        of the 16-bit weight over seven steps, and at R = 8 the seed unit was
@@ -51,8 +53,9 @@ Findings on the plan
      - medium
      - The split output is rounded to 17+17 bits in the model and the RTL.
      - The channel memory and beam lane unit tests pass bit for bit with a
-       full-scale tone on antenna 0 (``make unit-dp``, tone set). Open: the
-       top-level scenario ``full-scale-tone``.
+       full-scale tone on antenna 0 (``make unit-dp``, tone set), and the
+       top-level scenario ``full-scale-tone`` passes bit for bit
+       (``make tbtop-full``). Closed.
    * - DR-4
      - A 2,731-cycle frame sent from a one-word-per-cycle source without a
        buffer runs dry at once.
@@ -61,8 +64,9 @@ Findings on the plan
        is buffered, with a 256-word buffer.
      - The link unit test checks every frame, CRC and a frame every 512
        cycles, and the framer's buffer assertion fired at start offsets 164
-       and 251 (``make unit-dp``, ``doc/link.rst``). Open: the same at top
-       level (``tbtop-short``).
+       and 251 (``make unit-dp``, ``doc/link.rst``). Every top-level run
+       decodes every frame and checks CRC, cadence and underrun
+       (``make tbtop-short`` in CI, ``make tbtop-full``). Closed.
    * - DR-5
      - 30,000,000 mod 1024 = 896, so a tile that restarted one second later
        sat 128 samples off the other tiles at the same spectrum count.
@@ -72,8 +76,10 @@ Findings on the plan
      - The timebase and filter together put the same sample index at the
        same count after arms on seconds 3 and 4 (``make front-dev``), and the
        timebase unit test checks the first count and offset of ten arm
-       seconds (``make unit-ctl``). Open: the top-level scenario
-       ``arm-second-6`` against ``short``.
+       seconds (``make unit-ctl``). The top-level scenarios ``short`` (second 1)
+       and ``arm-second-6`` both match the model at absolute sample indices,
+       and ``station-stop`` restarts on seconds 2 and 3 (``make tbtop-full``).
+       Closed.
    * - DR-6
      - Choosing the capture read point again at every alignment lets a
        divider phase flip or synchronizer jitter change latency by one
@@ -84,7 +90,10 @@ Findings on the plan
      - The I/O ring test keeps one latency through nine runs with
        realignments, ADC phase offsets, divider start phases and lone resets
        (``make io-sim``), and fails with a nominal write phase of 1
-       (``make io-sim-break``). Open: the top-level scenario ``realign``.
+       (``make io-sim-break``). The top-level scenario ``realign`` holds one
+       side in reset four times while its ADCs move by up to 0.9 UI, and the
+       latency is 69,784.3 ns in every start of ten runs (``make tbtop-full``).
+       Closed.
    * - DR-7
      - A glitch-free selector never leaves a stopped station clock, and a
        stop shorter than the detector lost samples without a flag.
@@ -93,8 +102,11 @@ Findings on the plan
        clk_dp checks one word per tick and every frame clock pattern.
      - The supervisor test selects clk_hold 128 ns after a stop
        (``make front-dev``), and the I/O ring test realigns after a 150 ns
-       bit clock stop and 5 us of holdover (``make io-sim``). Open: the
-       top-level scenario ``station-stop``.
+       bit clock stop and 5 us of holdover (``make io-sim``). The top-level
+       scenario ``station-stop`` stops the station clock for 150 ns and 1 ms,
+       sees no valid frame after one spectrum, reads registers during the
+       stop and resumes bit-exact on the next armed second
+       (``make tbtop-full``). Closed.
    * - DR-8
      - A PHY link drop reset the supervisor and capture sequencer, and after
        a lone clk_dp reset a standing request toggle ran the last access
@@ -106,8 +118,11 @@ Findings on the plan
      - Lone resets in mid-traffic with an access in the first cycle after
        them pass in the bridge test (clk_dp reset sweep, ``make host-dev``),
        the beam and link test (``make beam-dev-reset``), the Ethernet test
-       and the I/O ring test. Open: the top-level scenario
-       ``datapath-reset``.
+       and the I/O ring test, and in the independent bridge test
+       (``make unit-host``). The top-level scenario ``datapath-reset`` resets
+       clk_dp alone eight times in mid-traffic with no access run twice; from
+       the host the earliest access reaches the bus 32 cycles after the reset
+       ends (``make tbtop-full``). Closed.
    * - DR-9
      - A coarse delay taken from beam 0 left other beams up to 255 samples in
        the phase slope, losing 0.22 dB.
@@ -124,8 +139,9 @@ Findings on the plan
      - Only the LO term changes sign for an inverted band.
      - The model coherence run with inversion loses 0.0066 dB, and 7.8 dB
        with the sign ignored (``runs/model-coherence.md``). The phasor unit
-       test checks the inverted LO sign bit for bit. Open: the top-level
-       scenario ``inverted-band``.
+       test checks the inverted LO sign bit for bit, and the top-level
+       scenario ``inverted-band`` passes bit for bit (``make tbtop-full``).
+       Closed.
    * - DR-11
      - Unrotated correlator data decorrelated under a drifting LO phase, so
        the delay fit failed.
@@ -168,9 +184,10 @@ Findings of the second reading
      - The tick is found by sampling the station clock input itself on the
        falling edge of clk_dp after lock.
      - The I/O ring test runs with several divider start phases and keeps
-       its latency (``make io-sim``). Open: a top-level check that the PPS
-       sample is the same for every start phase, and a bound on the routed
-       station clock paths (README known issues).
+       its latency (``make io-sim``), and the top-level latency is the same in
+       ten runs. Open: a top-level check with each start phase of the
+       divider, and a bound on the routed station clock paths (README known
+       issues).
    * - DR-14
      - A four-tap filter whose history was written at the old coarse delay
        combines taps at two delays for three spectra after a step, losing up
