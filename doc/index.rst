@@ -69,4 +69,6 @@ and the link. The RTL must match it bit for bit.
    verification
    unit_tests
    unit_tests_ctl
+   unit_tests_host
+   unit_tests_misc
    design_review

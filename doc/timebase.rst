@@ -293,8 +293,8 @@ Bit     FLAGS
 4       tick out of phase
 ======  =====================================================
 
-The decoder keeps a copy of its status inputs one cycle old, so a read
-returns the state of the cycle before the bus strobe. A flag raised on the
+The decoder keeps a registered copy of its status inputs, so a read returns
+the state of the cycle of the bus strobe. A flag raised on the
 cycle on which its clear takes effect, one cycle after the bus strobe, stays
 set. The arm pulse leaves the decoder two cycles after
 the bus strobe, so the timebase starts its computation three cycles after

@@ -117,13 +117,17 @@ module clock_supervisor #(
     end
 
     // station PLL lock
+    logic [31:0] timer;
     logic lock_meta, lock_sync;
     logic [10:0] lock_high, lock_low;
 
     always_ff @(posedge clk) begin
         lock_meta <= station_lock;
         lock_sync <= lock_meta;
-        lock_high <= lock_sync ? (lock_high == 11'h7ff ? lock_high : lock_high + 11'd1) : 11'd0;
+        // the lock counts only after the settle time, because the lock output
+        // can stay high through the change of reference
+        lock_high <= (lock_sync && state == LOCK_WAIT && timer >= 32'(LOCK_SETTLE_CYCLES))
+                   ? (lock_high == 11'h7ff ? lock_high : lock_high + 11'd1) : 11'd0;
         lock_low  <= lock_sync ? 11'd0 : (lock_low == 11'h7ff ? lock_low : lock_low + 11'd1);
         if (rst) begin
             lock_meta <= 1'b0;
@@ -134,7 +138,6 @@ module clock_supervisor #(
     end
 
     // state machine
-    logic [31:0] timer;
     logic        station_loss, lock_failure, restart;
 
     always_ff @(posedge clk) begin
