@@ -43,6 +43,7 @@ module dp_regs #(
 );
 
     localparam int TARGETS = 5;
+    localparam int CAP_INDEX_BITS = CAP_WORDS > 1 ? $clog2(CAP_WORDS) : 1;
 
     // bus register, so the decode and the read multiplexer start next to each other
     logic        bus_wr, bus_rd;
@@ -186,13 +187,14 @@ module dp_regs #(
                 default: ;
             endcase
 
+        // indexed selects, so each word is a plain multiplexer tree
         capture_word <= 32'd0;
-        for (int w = 0; w < CAP_WORDS; w++)
-            if (bus_addr[11:2] == 10'(w)) capture_word <= cap_status_r[32*w +: 32];
+        if (32'(bus_addr[11:2]) < CAP_WORDS)
+            capture_word <= cap_status_r[32*bus_addr[CAP_INDEX_BITS+1:2] +: 32];
 
         delay_word <= 32'd0;
-        for (int i = 0; i < 16; i++)
-            if (bus_addr[12:2] == 11'(i)) delay_word <= {24'd0, delay_active_r[8*i +: 8]};
+        if (bus_addr[12:6] == 7'd0)
+            delay_word <= {24'd0, delay_active_r[8*bus_addr[5:2] +: 8]};
 
         if (bus_rd && window == WIN_CONTROL && bus_addr[11:2] == 10'h008)
             count_high <= count_r[47:32];
