@@ -75,8 +75,18 @@ def main(folders):
         for (start, end), (achieved, verdict, target) in sorted(run["xfmax"].items()):
             print(f"related clocks {start} -> {end}: {achieved:.2f} MHz against {target:.2f} MHz, {verdict}")
             failed |= verdict != "PASS"
+        # every crossing between two clocks of the design must route within the
+        # shorter period, the bound the synchronizers and handshakes assume
+        targets = {clock: target for clock, (_, _, target) in run["fmax"].items()}
         for (start, end), delay in sorted(run["xdelay"].items()):
-            print(f"max delay {start} -> {end}: {delay:.2f} ns")
+            start_clock, end_clock = start.split(" ", 1)[-1], end.split(" ", 1)[-1]
+            if start_clock in targets and end_clock in targets and start_clock != end_clock:
+                bound = 1000.0 / max(targets[start_clock], targets[end_clock])
+                verdict = "within" if delay < bound else "BEYOND"
+                failed |= delay >= bound
+                print(f"crossing {start_clock} -> {end_clock}: {delay:.2f} ns, {verdict} the bound of {bound:.2f} ns")
+            else:
+                print(f"max delay {start} -> {end}: {delay:.2f} ns")
         if run["hold"] is None:
             print("hold: no violation line in the log (nextpnr prints the line only when it finds a violation)")
         else:

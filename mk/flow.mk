@@ -1,4 +1,4 @@
-.PHONY: synth pack pnr pnr-seeds bitstream pnr-report
+.PHONY: synth pack pnr pnr-seeds bitstream pnr-summary-check
 
 PNR_SEED ?= 1
 PNR_SEEDS ?= 1 2 3 4
@@ -23,3 +23,13 @@ bitstream:
 
 CI_TARGETS += synth pack
 FULL_TARGETS += pnr-seeds bitstream
+
+# the run summary must reject a crossing beyond its bound and a log without Fmax
+pnr-summary-check:
+	! $(PYTHON) flow/pnr_summary.py tests/cases/pnr/bad_crossing > $(BUILD)/pnr-summary-bad.log 2>&1
+	grep -q "BEYOND the bound" $(BUILD)/pnr-summary-bad.log
+	! $(PYTHON) flow/pnr_summary.py tests/cases/pnr/no_fmax > $(BUILD)/pnr-summary-nofmax.log 2>&1
+	grep -q "no Fmax section" $(BUILD)/pnr-summary-nofmax.log
+	@echo "pnr-summary-check: a crossing beyond its bound and a missing Fmax section both fail"
+
+CI_TARGETS += pnr-summary-check
