@@ -42,7 +42,8 @@ pnr() {
     fi
     rm -f "$dir/stamp"
     set +e
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/tile.json" \
+    # a seed that stalls in the router's last arcs ends as a failed run
+    timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/tile.json" \
         --lpf constraints/tile.lpf --placer static --seed "$seed" \
         --pre-route "$PWD/flow/mult_shift_inputs.py" \
         --report "$dir/report.json" --write "$dir/routed.json" --textcfg "$dir/tile.config" \

@@ -18,7 +18,8 @@ pnr-seeds: synth
 	for seed in $(PNR_SEEDS); do BUILD=$(BUILD) flow/full.sh pnr $$seed & done; wait
 	$(PYTHON) flow/pnr_summary.py $(foreach s,$(PNR_SEEDS),$(BUILD)/full/seed$(s))
 
-bitstream:
+# synthesis, place and route of the committed seed and ecppack, from a clean checkout
+bitstream: pnr
 	BUILD=$(BUILD) flow/full.sh bit $(PNR_SEED)
 
 CI_TARGETS += synth pack
