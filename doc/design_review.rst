@@ -33,8 +33,8 @@ Findings on the plan
        (``make io-sim``) passes with the second ADC of a side 0, 0.5 and
        0.9 UI after the first, and the top-level scenarios ``short``,
        ``second-adc-0ui`` and ``second-adc-swapped`` pass bit for bit
-       (``make tbtop-full``). Closed, with timing still open for the whole
-       device.
+       (``make tbtop-full``). Closed; the third full run meets every clock
+       with every clock primitive placed (``runs/pnr-full-3.md``).
    * - DR-2
      - An 18-bit rotator with 3-multiplier products accumulated about 3.5 LSB
        of the 16-bit weight over seven steps, and at R = 8 the seed unit was
@@ -218,8 +218,8 @@ Findings of the second reading
      - medium
      - The link moved to bank 3, a right-side 2.5 V bank, where the two
        right dividers serve the capture side and the link.
-     - Full place and route with both right dividers placed
-       (``runs/pnr-full-1.md``), pin check (``make io-pins``).
+     - Closed. Full place and route with both right dividers placed meets
+       every clock (``runs/pnr-full-3.md``), pin check (``make io-pins``).
    * - DR-17
      - The packer ties the unused shift inputs of every MULT18X18D to ground,
        and on some multiplier sites those pins are reachable only from the
@@ -227,4 +227,5 @@ Findings of the second reading
      - high
      - A pre-route script leaves the shift inputs of multipliers that never
        select them unconnected.
-     - Full place and route completes routing (``runs/pnr-full-1.md``).
+     - Closed. Full place and route completes routing on the seeds that
+       finish (``runs/pnr-full-1.md`` to ``runs/pnr-full-3.md``).
