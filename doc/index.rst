@@ -71,4 +71,5 @@ and the link. The RTL must match it bit for bit.
    unit_tests_ctl
    unit_tests_host
    unit_tests_misc
+   unit_tests_capture
    design_review

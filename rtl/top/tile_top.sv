@@ -65,12 +65,16 @@ module tile_top #(
     end
 
     // capture starts after every capture reset and on host request. The start
-    // waits CAPTURE_START_WAIT cycles after the reset ends, because a start
-    // that meets the release of the capture domains trains on stopped lanes.
+    // waits CAPTURE_START_WAIT cycles after the reset ends and for the
+    // supervisor to settle on the station clock, because a start that meets
+    // the release of the capture domains, or that the supervisor's reset then
+    // cuts short, leaves the lanes untrained.
+    localparam logic [2:0] SUPERVISOR_STATION = 3'd4;
+
     logic [$clog2(CAPTURE_START_WAIT+1)-1:0] start_wait;
     logic                                    cap_reset_any;
 
-    assign cap_reset_any = cap_reset_l || cap_reset_r;
+    assign cap_reset_any = cap_reset_l || cap_reset_r || supervisor_state != SUPERVISOR_STATION;
 
     always_ff @(posedge clk_eth) begin
         if (rst_eth || cap_reset_any) begin
