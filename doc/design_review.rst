@@ -229,3 +229,14 @@ Findings of the second reading
        select them unconnected.
      - Closed. Full place and route completes routing on the seeds that
        finish (``runs/pnr-full-1.md`` to ``runs/pnr-full-3.md``).
+   * - DR-18
+     - The capture sequencers started training when the capture reset ended,
+       but the supervisor's own reset of the capture domains, which follows
+       the station PLL's lock, could come later and cut the first training
+       short, so every spectrum after it was marked disturbed.
+     - medium
+     - The automatic capture start waits for the supervisor's STATION state
+       and then a further 1,024 clk_eth cycles after the last capture reset.
+     - Closed. The top-level short case passes with the supervisor's lock
+       settle as its chapter states it (``make tbtop-short``), and the
+       supervisor test checks that settle (``make unit-misc-spec``).

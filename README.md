@@ -90,10 +90,11 @@ the commit they come from.
   budget in `doc/budgets.rst`.
 - Every unit meets 160 MHz out of context (167 MHz for clk_eth units) on
   seed 1, see the `runs/ooc-*.md` records.
-- Every unit of the beam path, the phasor generator, the timebase, the
-  Ethernet port, the register bridge, the datapath decoder and the clock
-  supervisor has a unit testbench written from the specification by an
-  engineer who did not write the unit, passing in Verilator and Icarus.
+- Every unit of the beam path, the capture I/O ring, the phasor generator,
+  the timebase, the Ethernet port, the register bridge, the datapath decoder
+  and the clock supervisor has a unit testbench written from the
+  specification by an engineer who did not write the unit, passing in
+  Verilator and Icarus.
 - Every port has a pin and an I/O standard, checked against the package
   database (`make io-pins`, sixteen bad cases in `make io-pins-cases`).
 - CI plants faults from `tests/faults.tsv` (one in the constraints, four in
@@ -157,7 +158,9 @@ Each entry says what is missed, skipped or weak, and why.
    so the default MAC address is the same on every tile until the host sets
    it.
 10. A lone capture reset of one side also restarts the training of the other
-    side, because the automatic start is common to both sequencers.
+    side, because the automatic start is common to both sequencers. The
+    automatic start waits for the supervisor's STATION state, so capture is
+    not trained while the station PLL runs on the holdover reference.
 11. No PHY link-loss detection exists yet (no MDIO master), so the MAC
     receive reset comes only from the host bit and the local PLL.
 12. The RGMII receive timing rests on assumed PHY and clock insertion
@@ -186,7 +189,8 @@ Each entry says what is missed, skipped or weak, and why.
 19. Fault table rows 2 and 3 are equivalent faults and stay listed.
 20. The correlator and transient buffer specifications are new design that
     has not had an independent review.
-21. The capture unit has only its author's I/O ring test besides the
-    independent top-level testbench.
+21. The capture unit testbench reaches write phases 2 and 3 only; phases 0
+    and 1, the step flag and one station clock start phase per run are not
+    exercised, so DR-13 rests on the steady latency.
 22. The four MULT18X18D wrapper modules of the filter, FFT, beam lanes and
     phasor generator are near copies of each other.
