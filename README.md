@@ -22,15 +22,16 @@ The reference manual is in `doc/` (reStructuredText, start at
 
 This lints the RTL, runs the model tests, every unit testbench in Verilator
 and Icarus, the document check, the planted faults, Yosys synthesis of the
-whole design and nextpnr packing. It took 9 min 34 s on a clean clone at
-commit `e156fb2` (the figure comes from that run of `.ci/run`).
+whole design and nextpnr packing. It took 10 min 27 s on a clean clone at
+commit `2c01761` with an empty HOME (that run of `.ci/run` ended with
+"56 passed, 0 failed").
 
 Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make pnr-seeds` | synthesis, place and route on seeds 1 to 4 side by side, summary of every clock |
-| `make bitstream` | ecppack of the committed seed (1) |
+| `make bitstream` | synthesis, place and route of the committed seed (3) and ecppack |
 | `make model-long` | model coherence sweep and one-second correlation |
 | `make phasor-sweep` | worst-case phasor state error over the full delay and fringe range |
 | `make model` | the two Murphi models of the host protocol (rumur) |
@@ -100,18 +101,18 @@ the commit they come from.
 - CI plants faults from `tests/faults.tsv` (one in the constraints, four in
   the RTL) and each is caught by its check.
 
-- Full-device place and route meets every clock on the committed seed
-  (1) and on seed 3: clk_dp 122.13 and 124.50 MHz against 120 MHz, and every
-  other clock with margin; every crossing routes within the shorter period
-  of its two clocks, and the bitstream packs (`runs/pnr-full-3.md`, RTL of
-  commit `fbdb745`).
+- Full-device place and route meets every clock on the committed seed (3)
+  and on seed 4: clk_dp 124.83 and 126.44 MHz against 120 MHz (slack +0.32
+  and +0.42 ns), every other clock with margin; every crossing routes within
+  the shorter period of its two clocks, and the bitstream packs
+  (`runs/pnr-full-4.md`, RTL of commit `8938ded`). Seed 1 misses clk_dp at
+  106.84 MHz, and seed 2 had not finished routing.
 
 ### Open
 
-- Hold is not claimed (known issue 3), and the timing figures above are for
-  the RTL of commit `fbdb745`; later commits changed the top level, the
-  register engine, the supervisor and the datapath decoder, and their run is
-  recorded when it ends.
+- Hold is not claimed (known issue 3). The timing figures above are for the
+  RTL of commit `8938ded`; the later change to the automatic capture start
+  in clk_eth (`2c01761`) has not been placed and routed.
 - The calibration correlator, the transient buffer with its HyperRAM
   controller, and the ADC SPI and PHY MDIO masters are specified but not
   built.
@@ -122,10 +123,13 @@ the commit they come from.
 
 Each entry says what is missed, skipped or weak, and why.
 
-1. Full-device timing: the margin on clk_dp is small (1.8% on seed 1, 3.8%
-   on seed 3), and the first two runs missed it (`runs/pnr-full-1.md`,
-   `runs/pnr-full-2.md`); each record gives the failing path and the fix
-   that went into the next run.
+1. Full-device timing: the clk_dp slack is small (+0.32 ns on seed 3,
+   +0.42 ns on seed 4), seed 1 misses at 106.84 MHz on the datapath
+   decoder's window decode into the phasor generator's memory write
+   (`runs/pnr-full-4.md`), and the first two runs missed on every seed
+   (`runs/pnr-full-1.md`, `runs/pnr-full-2.md`). Each record gives the
+   failing path and the fix for the next run; registering the decoder's unit
+   strobes is the next one and was not made.
 2. The router's last arcs: in each run one or two seeds stalled in the
    router's last few hundred arcs and were stopped, so all four seeds have
    not yet been reported routed. The flow now ends such a seed after 90

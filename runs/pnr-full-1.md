@@ -75,8 +75,6 @@ feeds it and adds one cycle to the clk_dp register bus.
 ## Not checked
 
 Seeds 1 and 4 did not finish routing. The clock-crossing paths were not
-compared against bounds. The placement picture `pnr-full-1-placement.png`
-(seed 3, one colour per unit: dark blue phasor generator, orange beam lanes,
-green FFTs, yellow channel memory, light blue filter, amber capture, pink
-link framer, greys host port) shows the phasor generator's 17,000 registers
-spread over the upper left of the die.
+compared against bounds. The placement of seed 3 spread the phasor
+generator's 17,000 registers over the upper left of the die; the committed
+picture is that of the latest run (`pnr-full-4-placement.png`).

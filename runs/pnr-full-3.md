@@ -49,4 +49,5 @@ Info: Max frequency for clock '$glbnet$clk_dp': 122.13 MHz (PASS at 120.00 MHz)
 ```
 
 The next run selects the capture and delay words by index (commit
-`8938ded`). The placement picture is `pnr-full-3-placement.png`.
+`8938ded`). The committed placement picture is that of the latest run
+(`pnr-full-4-placement.png`).
