@@ -254,7 +254,7 @@ run passes only when it fails and reports its own fault.
 Results
 -------
 
-On commit ``7481b40`` ``make tbtop-full`` ended with 14 passed, 0 failed:
+On commit ``2c01761`` ``make tbtop-full`` ended with 14 passed, 0 failed:
 every scenario of the table above, the three planted runs, and a latency of
 69,784.3 ns in each of the ten runs that compare it. ``make tbtop-short``
 passes in CI. ``make tbtop-icarus`` caught its planted unknown output.

@@ -84,10 +84,10 @@ the commit they come from.
   at 0, 0.5 and 0.9 UI, a full-scale tone, the inverted band, two arm
   seconds, four realignments, eight lone clk_dp resets and station clock
   stops of 150 ns and 1 ms (`make tbtop-full`: 14 passed, 0 failed on
-  commit `7481b40`, `doc/verification.rst`).
+  commit `2c01761`, `doc/verification.rst`).
 - Latency from the last sample of a spectrum at the ADC pins to the end of
   its last frame: 69.78 us in the testbench, the same in all ten runs,
-  against 200 us (`make tbtop-full`, commit `7481b40`); 70.4 us by the
+  against 200 us (`make tbtop-full`, commit `2c01761`); 70.4 us by the
   budget in `doc/budgets.rst`.
 - Every unit meets 160 MHz out of context (167 MHz for clk_eth units) on
   seed 1, see the `runs/ooc-*.md` records.
