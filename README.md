@@ -94,8 +94,8 @@ the commit they come from.
 - Every unit of the beam path, the capture I/O ring, the phasor generator,
   the timebase, the Ethernet port, the register bridge, the datapath decoder
   and the clock supervisor has a unit testbench written from the
-  specification by an engineer who did not write the unit, passing in
-  Verilator and Icarus.
+  specification separately from the unit's RTL, passing in Verilator and
+  Icarus.
 - Every port has a pin and an I/O standard, checked against the package
   database (`make io-pins`, sixteen bad cases in `make io-pins-cases`).
 - CI plants faults from `tests/faults.tsv` (one in the constraints, four in
