@@ -22,8 +22,8 @@ The reference manual is in `doc/` (reStructuredText, start at
 
 This lints the RTL, runs the model tests, every unit testbench in Verilator
 and Icarus, the document check, the planted faults, Yosys synthesis of the
-whole design and nextpnr packing. It took 10 min 27 s on a clean clone at
-commit `2c01761` with an empty HOME (that run of `.ci/run` ended with
+whole design and nextpnr packing. It took 9 min 43 s on a clean clone at
+commit `a513002` with an empty HOME (that run of `.ci/run` ended with
 "56 passed, 0 failed").
 
 Full-size runs are outside CI:
@@ -34,7 +34,7 @@ Full-size runs are outside CI:
 | `make bitstream` | synthesis, place and route of the committed seed (3) and ecppack |
 | `make model-long` | model coherence sweep and one-second correlation |
 | `make phasor-sweep` | worst-case phasor state error over the full delay and fringe range |
-| `make model` | the two Murphi models of the host protocol (rumur) |
+| `make model` | the two Murphi models of the host protocol (needs the Debian package rumur) |
 | `make *-ooc` | each unit placed and routed out of context at 160 MHz (167 MHz for clk_eth units) |
 | `make tbtop-full` | every top-level scenario |
 
