@@ -385,7 +385,8 @@ Latency
 The specification's limit is 200 us from the last sample of a spectrum at
 the ADC pins to the end of its last frame on the link, identical on every
 start. The reference sample is the grid sample ``n*1024 + 1023`` of spectrum
-n. Every term after capture is a fixed number of clk_dp cycles.
+n, counted from the station clock edge on which the ADC takes that sample.
+Every term after capture is a fixed number of clk_dp cycles.
 
 ==========================================================  ===========  ========  ===========================
 Interval                                                    Cycles       us        Chapter

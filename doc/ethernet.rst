@@ -201,7 +201,8 @@ Offset    Access  Contents
 0x108     R       rx_format_errors (RX_ER, runt, oversized)
 0x10C     R       rx_overflows
 0x110     R       rx_dropped, good frames to the tile MAC, or ARP requests
-                  for the tile, that were not used
+                  for the tile, that were not used, including those also
+                  counted in rx_ip_errors, rx_fragments and rx_udp_errors
 0x114     R       rx_ip_errors, datagrams to the tile with a bad version,
                   header length, checksum or total length
 0x118     R       rx_fragments

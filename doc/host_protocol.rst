@@ -147,7 +147,8 @@ Sequence rules and replay
 -------------------------
 
 A request is compared with the current session when it reaches the head of
-the executor.
+the executor. A malformed request is answered MALFORMED before the session
+and sequence rules are applied.
 
 ====================================================  ================================
 Request                                               Outcome

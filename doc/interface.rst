@@ -57,7 +57,8 @@ Port                Dir    Pins                  Bank  Standard     Function
 ``pps``             in     C29                   2     LVCMOS25     station PPS
 ``osc_clk``         in     B3 (ULC_GPLL1T_IN)    0     LVCMOS25     local oscillator, 25 MHz (assumed)
 ``led[3:0]``        out    A2, A3, A4, A5        0     LVCMOS25     local lock, station lock, running,
-                                                                    timing lost
+                                                                    timing lost (timebase STATUS bit 2,
+                                                                    cleared at the armed PPS edge)
 ``spare[1:0]``      in     B1, F3                7     LVDS         spare pairs, unused
 ==================  =====  ====================  ====  ===========  ====================================
 
@@ -95,7 +96,7 @@ bank.
 Port                Dir    Pins (index 0 first)                            Function
 ==================  =====  ==============================================  ===============================
 ``hr_ck``           out    AM28                                            clock from clk_hr at 90 degrees,
-                                                                           100 MHz in writes, 25 MHz in reads
+                                                                           100 MHz
 ``hr_ck_n``         out    AM29                                            inverted clock
 ``hr_cs_n``         out    AL28                                            chip select
 ``hr_rwds``         inout  AK28                                            read-write data strobe
@@ -173,13 +174,15 @@ Address      Name                Bits  Access  Reset             Content
 0x0000_0048  IP                  31:0  RW      0xC0A8_0A64 + nn  tile IPv4 address
 0x0000_0050  SESSION_COUNT       31:0  R       0                 open count of the current session
 0x0000_0054  SESSION_NONCE       31:0  R       0                 nonce of the current session
-0x0000_0058  LAST_SEQUENCE       31:0  R       0                 last executed sequence number
+0x0000_0058  LAST_SEQUENCE       31:0  R       0                 last executed sequence number. Read inside a
+                                                                 request, it does not yet count that request
 0x0000_0060  DROPPED             31:0  R       0                 datagrams lost to full receive slots
 0x0000_0064  MALFORMED           31:0  R       0                 malformed requests
 0x0000_0068  STALE               31:0  R       0                 requests answered STALE
 0x0000_006C  DISCARDED           31:0  R       0                 datagrams dropped without a reply
 0x0000_0070  REPLAYED            31:0  R       0                 saved replies sent again
-0x0000_0074  EXECUTED            31:0  R       0                 requests executed
+0x0000_0074  EXECUTED            31:0  R       0                 requests executed. Read inside a request, it
+                                                                 does not yet count that request
 0x0000_0078  TIMEOUTS            31:0  R       0                 accesses ended by TIMEOUT
 ===========  ==================  ====  ======  ================  ==============================================
 
@@ -397,6 +400,10 @@ Requests that meet
        whose evaluation starts after the write. A write on the cycle of that
        start applies one spectrum later.
      - timebase
+   * - ENABLE write against running spectra
+     - The write applies from the next weight slot, so one spectrum, and one
+       bin, can carry old and new enables.
+     - phasor generator
    * - correlator dump against accumulation
      - Accumulators are readable in FROZEN only. START leaves FROZEN, and START
        during an integration abandons it and arms a new one.

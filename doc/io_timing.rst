@@ -258,8 +258,8 @@ PHY delay mode
 
 ``mdio_master`` with ``PHY_DELAY_SETUP`` set (as ``tile_top`` sets it) writes
 the delay mode once after every PHY reset. The writes start when the first
-status read after the reset has ended, so that the PHY has had a whole poll
-interval (1 ms) to leave its reset, and they go ahead of any host access that
+read of register 1 after the reset has ended, by the poll, one interval
+(1 ms) after the reset, or by the host, and they go ahead of any host access that
 is queued meanwhile. They reach the poll address through the extended
 register window of clause 22 registers 0x0D and 0x0E, as a DP83867 expects.
 The PHY model of the testbenches reports the identity of that part.

@@ -128,7 +128,8 @@ Because D_i is computed a spectrum ahead, the pass before the commit count
 takes the delays of the next count from the shadow bank. A commit takes
 effect only if that pass began after the commit was armed, so the host must
 arm it before the evaluation of the count before the commit count begins. A
-commit armed later takes effect one spectrum later than named.
+commit takes effect at the count after the first pass that begins after it
+was armed, and never before the commit count.
 
 Before the first evaluation after reset, and whenever no ``eval_start`` has
 come for 4,224 cycles, an armed commit starts a short pass of about 520
@@ -136,7 +137,10 @@ cycles that computes the delays of the shadow bank instead. The gap is one
 spectrum of 4,096 cycles plus a margin, so it is seen only when the timebase
 has stopped the spectra for an arm. The short pass starts when the gap is
 reached if the commit is already armed, or on the arm of the commit, and an
-``eval_start`` aborts it. The pass before ``n0`` never runs after a re-arm,
+``eval_start`` aborts it. An ``eval_start`` that aborts a short pass leaves
+the coarse delays and the delay-limit flag as they were, and the commit takes
+effect as a late one. The short pass keeps its results apart, and they
+become the delays only at an evaluation where its commit takes effect. The pass before ``n0`` never runs after a re-arm,
 so this is the only way in which the delays of ``n0`` come from the shadow
 bank. The host must commit a set for ``n0`` with every re-arm. Without a new
 commit the active set goes on from the count at which the old run stopped,
@@ -204,7 +208,9 @@ the phase within it selects one of 64 table points, with a signed offset
    T[j] = round(sin(pi/2 * (j + 0.5) / 64) * 2^24)
 
    A0 = rnd(f * 3217, 18)                  angle, 2^-23 rad, 3217 = round(pi/2 * 2^11)
-   A  = A0 - K[(A0 >> 12) + 32]            sine of the angle, K = A^3/6 at the bucket centre
+   A  = A0 - K[(A0 >> 12) + 32]            sine of the angle
+   K[j] = round(c^3 * 2^-46 / 6)           2^-23 rad, c = (j - 32) * 4096 + 2048 in 2^-23 rad,
+                                           rounded half away from zero, 0 outside j = 6 to 57
    h  = rnd(A0, 7)
    Cop = sat(rnd(8 C - (S >> 14) * h, 10), 18)
    Sop = sat(rnd(8 S + (C >> 14) * h, 10), 18)

@@ -37,7 +37,7 @@ A clock is present while both hold:
 The measurement counts the changes in a gate of ``GATE_CYCLES`` = 125,000
 cycles (1 ms) and multiplies them by the counter's step, giving the
 frequency in kHz (``station_khz`` and ``bit_clk_khz``) to within one count
-of the step. The station clock is in range from 29,700 to 30,300 kHz and a
+of the step, and up to two counts low in the first gate after reset. The station clock is in range from 29,700 to 30,300 kHz and a
 bit clock from 170,000 to 190,000 kHz. A stop of the station clock selects
 clk_hold between 104 and 136 ns after its last rising edge (two synchronizer
 cycles, 13 silent cycles and the state register). A clock that runs at a
@@ -65,7 +65,10 @@ waiting for an edge of the stopped clock, and the runt it can pass falls in
 frames that are already invalid.
 
 In RETURN_WAIT the station clock must stay present for ``return_cycles``
-clk_eth cycles, or the state goes back to HOLD. The supervisor then selects
+clk_eth cycles, or the state goes back to HOLD. SUPERVISOR_RETURN must be at
+least 250,000 cycles (two gates). A stop can count two losses, the second
+when the gate that held it ends out of range, and a shorter return can end
+the new run that way. The supervisor then selects
 the station clock. In LOCK_WAIT it ignores the lock for the first 256 cycles,
 because the lock output can stay high for a while after a reference change,
 and then waits for the synchronized lock to stay high for 1,024 cycles. If
@@ -215,8 +218,7 @@ control window (board control chapter, Registers). The supervisor has no
 register port of its own. An unconnected host control port takes the reset
 value of its register, so a testbench written before the host controls
 existed still sees automatic return and a gap of 13 cycles. A ``return_cycles`` of 12,500,000 (100 ms) is a
-reasonable reset value for that register, and 0 switches back as soon as
-the clock is present.
+reasonable reset value for that register.
 
 Health counters
 ---------------
