@@ -8,7 +8,8 @@ NETLIST_BENCH_FILES := $(wildcard tb/common/*.sv tb/top/*.sv) $(NETLIST_MODELS)
 
 # The fabric cells come from the two files that cells_sim_ecp5.v includes, because that file
 # also declares an empty DP16KD.
-NETLIST_VERILATOR := verilator --binary --timing -O1 -j 2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+NETLIST_JOBS ?= 2
+NETLIST_VERILATOR := verilator --binary --timing -O1 -j $(NETLIST_JOBS) --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
 	-Werror-MODDUP -Wno-SPECIFYIGN +define+PORTS_ONLY +define+NO_INCLUDES \
 	-Irtl/io -Irtl/phasor --top-module tb_top $(NETLIST_LATTICE)/common_sim.vh $(NETLIST_LATTICE)/ccu2c_sim.vh
 
@@ -22,13 +23,9 @@ $(NETLIST)/synth/fault.v: $(NETLIST)/synth/tile_netlist.v scripts/netlist_fault.
 	$(PYTHON) scripts/netlist_fault.py $< $@ > $(NETLIST)/synth/fault.txt
 	cat $(NETLIST)/synth/fault.txt
 
-# The planted netlist only has to fail, so its C++ is compiled without optimization to
-# shorten its build.
-$(NETLIST)/fault/obj/Vtb_top: NETLIST_MAKEFLAGS := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-
 $(NETLIST)/%/obj/Vtb_top: $(NETLIST)/synth/%.v $(NETLIST)/synth/tile_netlist.v $(NETLIST_BENCH_FILES)
 	mkdir -p $(NETLIST)/$*
-	$(NETLIST_VERILATOR) $(NETLIST_MAKEFLAGS) -Mdir $(NETLIST)/$*/obj $< $(NETLIST)/synth/tile_netlist_top.sv $(NETLIST_BENCH) \
+	$(NETLIST_VERILATOR) -Mdir $(NETLIST)/$*/obj $< $(NETLIST)/synth/tile_netlist_top.sv $(NETLIST_BENCH) \
 	    > $(NETLIST)/$*/build.log 2>&1 || { tail -30 $(NETLIST)/$*/build.log; false; }
 
 # the short case bit-exact on the netlist, then on the netlist with one LUT entry flipped,
