@@ -353,8 +353,8 @@ module correlator #(
         end
     end
 
-    // frozen crosses to clk_eth, so it comes from a flop set with the state and
-    // not from a decode of the state bits, which could glitch from ARMED to RUN
+    // Frozen crosses to clk_eth, so it is a flop set with the state and not a decode of the
+    // state bits, which could glitch from ARMED to RUN. A reset drops it a cycle after rst.
     logic frozen_state;
 
     always_ff @(posedge clk)
@@ -363,7 +363,7 @@ module correlator #(
         else if (spectrum_done && side_last[WRITE_STAGE])
             frozen_state <= 1'b1;
 
-    assign frozen = frozen_state && !rst;
+    assign frozen = frozen_state;
 
     // register reads, two cycles
     logic [31:0] control_word, control_q;

@@ -657,7 +657,7 @@ module host_engine #(
                 E_WINDOW: begin
                     window <= hit1;
                     settle <= 3'd4;
-                    if (hit0 || hit1) begin
+                    if ((hit0 || hit1) && f_addr[1:0] == 2'b00) begin
                         state <= E_SETTLE;
                     end else begin
                         op_status <= OS_BAD_ADDRESS;
@@ -706,7 +706,12 @@ module host_engine #(
                         end
                         word_left <= word_left - 1'b1;
                         word_addr <= word_addr + 32'd4;
-                        if (!word_final) begin
+                        if (op_block && acc_status != OS_OK) begin
+                            reply_ptr  <= reply_base + 9'd2;
+                            word_left  <= f_words;
+                            word_final <= f_words == 16'd1;
+                            state      <= E_FILL;
+                        end else if (!word_final) begin
                             state <= E_WORD;
                         end else if (op_block && acc_status == OS_OK) begin
                             settle <= 3'd4;
@@ -735,11 +740,18 @@ module host_engine #(
                         state <= E_END_CHECK;
                 end
 
-                // a window released during the read spoils the whole block
+                // A window released during the read spoils the whole block, so the words
+                // already in the reply are written again as zeros.
                 E_END_CHECK: begin
-                    if (!frozen[window])
-                        op_status <= OS_NOT_FROZEN;
-                    state <= E_NEXT;
+                    if (!frozen[window]) begin
+                        op_status  <= OS_NOT_FROZEN;
+                        reply_ptr  <= reply_base + 9'd2;
+                        word_left  <= f_words;
+                        word_final <= f_words == 16'd1;
+                        state      <= E_FILL;
+                    end else begin
+                        state <= E_NEXT;
+                    end
                 end
 
                 E_COMMIT: begin

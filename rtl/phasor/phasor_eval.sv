@@ -48,6 +48,12 @@ module phasor_eval (
     logic [7:0] delay_next [16];
     logic shift_delay;
     logic flag_next, flag_pass;
+
+    // The short pass computes into registers of its own, which reach the delays only when its
+    // commit applies, so an eval_start that aborts it leaves the running delays untouched.
+    logic [7:0] delay_arm [16];
+    logic shift_arm, arm_ready, copy_arm;
+    logic flag_arm;
     logic [63:0] history_word;
     logic history_clamp;
 
@@ -164,21 +170,39 @@ module phasor_eval (
         done <= 1'b0;
         overrun <= 1'b0;
         shift_delay <= 1'b0;
+        shift_arm <= 1'b0;
+        copy_arm <= 1'b0;
+
+        // the pass reads delay_next first many cycles after its start, so the copy waits a cycle
+        // to keep the commit decision off the enables of delay_next
+        if (copy_arm)
+            for (int i = 0; i < 16; i++) delay_next[i] <= delay_arm[i];
         if (shift_delay) begin
             for (int i = 0; i < 15; i++) delay_next[i] <= delay_next[i+1];
             delay_next[15] <= mean_q;
+        end
+        if (shift_arm) begin
+            for (int i = 0; i < 15; i++) delay_arm[i] <= delay_arm[i+1];
+            delay_arm[15] <= mean_q;
         end
 
         if (commit_arm) begin
             commit_pending <= 1'b1;
             lookahead_done <= 1'b0;
+            arm_ready <= 1'b0;
         end
 
         // a new evaluation aborts an arm pass but never an evaluation
         if (start_go) begin
             if (step != IDLE && !arming) overrun <= 1'b1;
-            for (int i = 0; i < 16; i++) delay[8*i +: 8] <= delay_next[i];
-            flag_pass <= flag_next;
+            if (apply && arm_ready) begin
+                for (int i = 0; i < 16; i++) delay[8*i +: 8] <= delay_arm[i];
+                flag_pass <= flag_arm;
+                copy_arm <= 1'b1;
+            end else begin
+                for (int i = 0; i < 16; i++) delay[8*i +: 8] <= delay_next[i];
+                flag_pass <= flag_next;
+            end
 
             // nothing was looked ahead, so the active set is still zero
             if ((first_eval && !apply) || (step != IDLE && !arming)) begin
@@ -197,6 +221,7 @@ module phasor_eval (
             from_shadow <= apply;
             lookahead <= commit_pending && !apply && reached_next;
             lookahead_done <= commit_pending && !apply && reached_next;
+            arm_ready <= 1'b0;
             inverted_pass <= inverted;
             arming <= 1'b0;
             input_index <= '0;
@@ -216,7 +241,8 @@ module phasor_eval (
             term <= '0;
             acc <= '0;
             previous <= '0;
-            flag_next <= 1'b0;
+            flag_arm <= 1'b0;
+            arm_ready <= 1'b0;
             step <= SETUP;
         end else begin
             case (step)
@@ -255,14 +281,15 @@ module phasor_eval (
                             term <= '0;
                             if (arming) begin
                                 if (beam == 2'd3) begin
-                                    shift_delay <= 1'b1;
-                        mean_q <= mean_clamped;
-                                    flag_next <= flag_next || mean < 0 || mean > 10'sd255;
+                                    shift_arm <= 1'b1;
+                                    mean_q <= mean_clamped;
+                                    flag_arm <= flag_arm || mean < 0 || mean > 10'sd255;
                                     acc <= '0;
                                     if (input_index == 4'd15) begin
                                         step <= IDLE;
                                         arming <= 1'b0;
                                         lookahead_done <= 1'b1;
+                                        arm_ready <= 1'b1;
                                     end
                                     input_index <= input_index + 4'd1;
                                 end
@@ -306,6 +333,8 @@ module phasor_eval (
             first_eval <= 1'b1;
             active_valid <= 1'b0;
             arming <= 1'b0;
+            arm_ready <= 1'b0;
+            copy_arm <= 1'b0;
             done <= 1'b0;
             overrun <= 1'b0;
             flag_next <= 1'b0;

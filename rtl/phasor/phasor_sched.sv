@@ -108,7 +108,8 @@ module phasor_sched (
         end
     end
 
-    // the decision is registered before it addresses the history
+    // The decision is registered before it addresses the history. Every kind of the slot
+    // pipeline is cleared by a reset, so no push issued before a short reset reaches the lanes.
     logic [1:0] kind_0, slot_0;
     logic [2:0] lane_0, ant_0;
     logic [8:0] bin_0;
@@ -119,6 +120,7 @@ module phasor_sched (
         ant_0 <= ant_now;
         bin_0 <= bin_now;
         slot_0 <= slot_now;
+        if (rst) kind_0 <= 2'd0;
     end
 
     assign hist_addr = {slot_0[1], 2'b11, slot_0[0], lane_0, ant_0};
@@ -179,6 +181,10 @@ module phasor_sched (
         lane_2 <= lane_1;
         bin_2 <= bin_1;
         hist_q <= hist_data;
+        if (rst) begin
+            kind_1 <= 2'd0;
+            kind_2 <= 2'd0;
+        end
     end
 
     logic [31:0] theta0_2, delta_2;
@@ -218,6 +224,8 @@ module phasor_sched (
             kind_d[i] <= kind_d[i-1];
             lane_d[i] <= lane_d[i-1];
         end
+        if (rst)
+            for (int i = 3; i <= 6 + SEED_LATENCY; i++) kind_d[i] <= 2'd0;
     end
 
     phasor_seed seed_unit (

@@ -367,17 +367,37 @@ module tile_top #(
         .err_stream
     );
 
+    // clk_eth status fields of the datapath registers, copied whole
+    logic [1:0]  capture_busy_dp, capture_done_dp, capture_error_dp;
+    logic [5:0]  capture_error_code_dp;
+    logic [27:0] train_tap_dp;
+    logic [31:0] train_eye_dp;
+    logic [15:0] train_edge_dp;
+    logic [3:0]  train_slips_dp;
+    logic [2:0]  supervisor_state_dp;
+
+    status_cross #(
+        .WIDTH(95)
+    ) status_copy (
+        .clk_source(clk_eth),
+        .source({supervisor_state, train_slips, train_edge, train_eye, train_tap, capture_error_code,
+                 capture_error, capture_done, capture_busy}),
+        .clk_target(clk_dp),
+        .target({supervisor_state_dp, train_slips_dp, train_edge_dp, train_eye_dp, train_tap_dp,
+                 capture_error_code_dp, capture_error_dp, capture_done_dp, capture_busy_dp})
+    );
+
     // datapath registers
     logic [8*32-1:0] cap_status;
 
     assign cap_status = {
-        {16'd0, train_edge},
-        train_eye,
-        {4'd0, train_tap},
-        {20'd0, train_slips, write_phase, side_step, side_frame_error},
+        {16'd0, train_edge_dp},
+        train_eye_dp,
+        {4'd0, train_tap_dp},
+        {20'd0, train_slips_dp, write_phase, side_step, side_frame_error},
         {22'd0, side_word_error, side_running, side_base_r, side_base_l, capture_valid, tick_locked},
-        {26'd0, capture_error_code},
-        {26'd0, capture_error, capture_done, capture_busy},
+        {26'd0, capture_error_code_dp},
+        {26'd0, capture_error_dp, capture_done_dp, capture_busy_dp},
         {30'd0, tick_missing, tick_slip}
     };
 
@@ -394,7 +414,7 @@ module tile_top #(
         .running, .armed, .timing_lost, .clock_lost_sync, .pps_error,
         .phase_error, .cap_error, .tick_error, .side_base_l, .side_base_r,
         .count, .first_count, .first_offset, .pps_count,
-        .domain_status({rst_hr, rst_mac, 1'b0, supervisor_state, station_lock, local_lock}),
+        .domain_status({rst_hr, rst_mac, 1'b0, supervisor_state_dp, station_lock, local_lock}),
         .unit_status({4'd0, err_stream, err_align, err_overrun, err_tag}),
         .cap_status, .delay_active
     );

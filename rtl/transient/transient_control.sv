@@ -431,7 +431,25 @@ module transient_control #(
         end
     end
 
-    assign frozen = state == FROZEN;
+    // frozen crosses to clk_eth, so it is a flop of its own that follows the state, not a
+    // decode of the state bits
+    logic frozen_flag;
+
+    always_ff @(posedge clk)
+        if (rst)
+            frozen_flag <= 1'b0;
+        else if (state == DRAIN && freeze_done)
+            frozen_flag <= 1'b1;
+        else if (state == FROZEN && record_cmd)
+            frozen_flag <= 1'b0;
+
+    assign frozen = frozen_flag;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        assert (frozen_flag == (state == FROZEN))
+            else $error("transient: frozen flag %0d in state %0d", frozen_flag, state);
+`endif
 
     // register answers, ordinary ones on the second cycle
     logic        answer;
