@@ -38,8 +38,9 @@ HOST_RTL := rtl/host/sync_bit.sv rtl/host/cdc_reg_source.sv rtl/host/cdc_reg_tar
     rtl/host/host_globals.sv rtl/host/host_bridge.sv rtl/host/host_engine.sv rtl/host/host_port.sv
 HOST_CASES := $(sort $(wildcard tests/cases/host/*.in.hex))
 HOST_TB := tb/host_dev/host_dev_tb.sv
+HOST_RULES := $(addprefix $(HOST_BUILD)/rules/,block_release block_failure block_unaligned)
 
-.PHONY: host-lint host-cases host-dev host-dev-mutant host-ooc
+.PHONY: host-lint host-cases host-rule-cases host-dev host-dev-mutant host-ooc
 host-lint:
 	verilator --lint-only -Wall --top-module host_port $(HOST_RTL)
 
@@ -51,14 +52,19 @@ host-cases:
 	diff -r -q tests/cases/host $(HOST_BUILD)/cases
 	test -n "$(HOST_CASES)"
 
-host-dev: host-cases
+# the block read cases are generated into the build folder on every run
+host-rule-cases:
+	rm -rf $(HOST_BUILD)/rules
+	$(PYTHON) tests/cases/host_rules/host_rules.py $(HOST_BUILD)/rules
+
+host-dev: host-cases host-rule-cases
 	mkdir -p $(HOST_BUILD)/iverilog
 	iverilog -g2012 -o $(HOST_BUILD)/iverilog/tb $(HOST_RTL) $(HOST_TB) 2> $(HOST_BUILD)/iverilog/build.log \
 	    || { cat $(HOST_BUILD)/iverilog/build.log; exit 1; }
 	verilator --binary --timing -Wno-fatal --top-module host_dev_tb $(HOST_RTL) $(HOST_TB) \
 	    --Mdir $(HOST_BUILD)/verilator -o tb -j 2 > $(HOST_BUILD)/verilator.log 2>&1 \
 	    || { tail -20 $(HOST_BUILD)/verilator.log; exit 1; }
-	for case in $(HOST_CASES); do \
+	for case in $(HOST_CASES) $(addsuffix .in.hex,$(HOST_RULES)); do \
 	    for sim in "vvp -n $(HOST_BUILD)/iverilog/tb" "$(HOST_BUILD)/verilator/tb"; do \
 	        timeout 300 $$sim +in=$$case +out=$${case%.in.hex}.out.hex > $(HOST_BUILD)/run.log 2>&1; \
 	        grep -q "^PASS" $(HOST_BUILD)/run.log || { grep -E "ERROR|FAIL" $(HOST_BUILD)/run.log | head; \

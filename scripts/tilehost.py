@@ -249,7 +249,7 @@ class Bridge:
             else:
                 window = [i for i, (base, last) in enumerate(WINDOWS)
                           if addr >= base and addr + 4 * words - 1 <= last]
-                if not failed and not window:
+                if not failed and (addr % 4 or not window):
                     status = OP_BAD_ADDRESS
                 elif not failed and not self.frozen[window[0]]:
                     status = OP_NOT_FROZEN
@@ -258,6 +258,10 @@ class Bridge:
                     if status == OP_OK:
                         status, word = self.access(addr + 4 * i)
                     data.append(word if status == OP_OK else 0)
+
+                # a block that did not complete carries no data
+                if status != OP_OK:
+                    data = [0] * words
             failed = failed or status != OP_OK
             out += struct.pack(">BBHI", code, status, words, addr)
             out += b"".join(struct.pack(">I", d) for d in data)

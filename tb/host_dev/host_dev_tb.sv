@@ -109,13 +109,34 @@ module host_dev_tb;
         end
     end
 
+    // engine accesses and register strobes, for the checks that nothing was executed
+    integer counts [0:2];
+
+    initial begin
+        counts[0] = 0;
+        counts[1] = 0;
+        counts[2] = 0;
+    end
+
+    always @(posedge clk_eth)
+        if (dut.acc_start)
+            counts[0] <= counts[0] + 1;
+
+    always @(posedge clk_dp)
+        if (dp_wr || dp_rd)
+            counts[1] <= counts[1] + 1;
+
+    always @(posedge clk_hr)
+        if (hr_wr || hr_rd)
+            counts[2] <= counts[2] + 1;
+
     // stimulus and expected replies
     reg [15:0] stimulus [0:DEPTH-1];
     reg [15:0] expected [0:DEPTH-1];
     reg [1023:0] in_path, out_path;
     integer position, expect_position, replies, slow_phase;
     reg slow;
-    reg [15:0] word;
+    reg [15:0] word, want;
 
     function [31:0] host_ip(input [3:0] host);
         host_ip = 32'hC0A8_0A01 + {28'd0, host};
@@ -144,8 +165,8 @@ module host_dev_tb;
                     expect_port = host_port_number(expected[expect_position][3:0]);
                     expect_position = expect_position + 1;
                 end
-                word = expected[expect_position];
-                if (word[8]) begin
+                want = expected[expect_position];
+                if (want[8]) begin
                     scan = expect_position;
                     while (!expected[scan][9])
                         scan = scan + 1;
@@ -156,12 +177,12 @@ module host_dev_tb;
                         errors = errors + 1;
                     end
                 end
-                if ((tx_data != word[7:0] && !word[15]) || tx_first != word[8] || tx_last != word[9]) begin
+                if ((tx_data != want[7:0] && !want[15]) || tx_first != want[8] || tx_last != want[9]) begin
                     $display("ERROR: reply %0d byte at word %0d is %02x first %0d last %0d, expected %04x",
-                             replies, expect_position, tx_data, tx_first, tx_last, word);
+                             replies, expect_position, tx_data, tx_first, tx_last, want);
                     errors = errors + 1;
                 end
-                if (word[15])
+                if (want[15])
                     $display("reply %0d: unchecked byte %0d is %02x", replies, expect_position, tx_data);
                 expect_position = expect_position + 1;
                 if (tx_last)
@@ -277,6 +298,25 @@ module host_dev_tb;
                     end
                 end
                 4'h6: pulse_delay = {20'd0, word[11:0]};
+                4'h8: begin
+                    if (word[11:8] == 4'hF) begin
+                        counts[0] = 0;
+                        counts[1] = 0;
+                        counts[2] = 0;
+                    end else if (word[11:8] > 4'd2) begin
+                        $display("ERROR: unknown count word %04x", word);
+                        errors = errors + 1;
+                    end else begin
+                        if (counts[word[9:8]] != word[7:0]) begin
+                            $display("ERROR: %0d %0s since the last check, expected %0d", counts[word[9:8]],
+                                     word[9:8] == 2'd0 ? "engine accesses" : word[9:8] == 2'd1 ? "clk_dp strobes"
+                                                                                           : "clk_hr strobes",
+                                     word[7:0]);
+                            errors = errors + 1;
+                        end
+                        counts[word[9:8]] = 0;
+                    end
+                end
                 4'h4: begin
                     wait_count = 0;
                     while (replies < word[11:0] && wait_count < 100000) begin
