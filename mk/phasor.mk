@@ -19,6 +19,15 @@ $(PHASOR_BIN)/phasor_%: model/tools/phasor_%.cpp model/src/phasor.cpp model/incl
 	mkdir -p $(PHASOR_BIN)
 	$(PHASOR_CXX) model/src/phasor.cpp $< -o $@
 
+# The top-level phasor rule cases take their frames from this generator. It is built beside the
+# case generator, which every suite target and the coverage build make, and this fragment is read
+# before the one that names that folder.
+$(BUILD)/tbtop/bin/phasor_rules_case: tests/cases/top/phasor_rules_case.cpp $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -o $@ $< $(MODEL_LIB)
+
+$(BUILD)/tbtop/bin/top_case: | $(BUILD)/tbtop/bin/phasor_rules_case
+
 phasor-lint:
 	verilator --lint-only -Wall -Irtl/phasor --top-module phasor_gen $(PHASOR_SRC)
 

@@ -7,7 +7,7 @@ TBTOP_TOP := tb/common/adc_serializer.sv tb/common/rgmii_phy_sender.sv tb/common
 TBTOP_VERILATOR := verilator --binary --timing -O2 -j 2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
 	-Irtl/io -Irtl/phasor
 
-.PHONY: tbtop-link tbtop-short tbtop-icarus tbtop-full tbtop-tools tbtop-transient tbtop-link-loss
+.PHONY: tbtop-link tbtop-short tbtop-icarus tbtop-full tbtop-corner tbtop-tools tbtop-transient tbtop-link-loss
 
 # receiver and frame checker against the model's link words
 $(TBTOP)/link/vectors/link/words.hex: $(MODEL_BUILD)/bin/unit_vectors
@@ -71,6 +71,11 @@ tbtop-full: $(TBTOP)/verilator/obj/Vtb_top $(TBTOP)/verilator-second/obj/Vtb_top
 	$(PYTHON) tb/top/tbtop.py full --sim verilator --binary $(TBTOP)/verilator/obj/Vtb_top \
 	    --second-binary $(TBTOP)/verilator-second/obj/Vtb_top $(TBTOP_FULL_BINARIES) --tools $(TBTOP)/bin \
 	    --out $(TBTOP)/full --jobs $(TBTOP_JOBS)
+
+# the phasor commit and reset cases and the block read rules alone
+tbtop-corner: $(TBTOP)/verilator/obj/Vtb_top $(TBTOP)/bin/top_case
+	$(PYTHON) tb/top/tbtop.py corner --sim verilator --binary $(TBTOP)/verilator/obj/Vtb_top \
+	    --tools $(TBTOP)/bin --out $(TBTOP)/corner --jobs $(TBTOP_JOBS)
 
 CI_TARGETS += tbtop-link tbtop-short
 FULL_TARGETS += tbtop-icarus tbtop-full

@@ -31,6 +31,16 @@ $(UNIT_CTL)/phasor/cases/done: $(UNIT_CTL)/bin/phasor_cases
 	$< $(dir $@) > $(UNIT_CTL)/phasor/cases.log
 	touch $@
 
+# re-arms that abort the short pass of a commit, and short clk_dp resets while seeds are pushed
+$(UNIT_CTL)/bin/phasor_rules: tests/cases/unit_ctl/phasor_rules.cpp $(MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -o $@ $< $(MODEL_LIB)
+
+$(UNIT_CTL)/phasor/rules/done: $(UNIT_CTL)/bin/phasor_rules
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$< $(dir $@) > $(UNIT_CTL)/phasor/rules.log
+	touch $@
+
 $(UNIT_CTL)/timebase/cases/done: tests/cases/unit_ctl/timebase_cases.py
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	$(PYTHON) $< $(dir $@) > $(UNIT_CTL)/timebase/cases.log
@@ -81,9 +91,13 @@ endef
 UNIT_CTL_VERILATOR = $(UNIT_CTL)/$(1)/obj/tb
 UNIT_CTL_ICARUS = vvp -n $(UNIT_CTL)/$(1)/tb.vvp
 
-unit-ctl-phasor: $(UNIT_CTL)/phasor/cases/done $(UNIT_CTL)/phasor/obj/tb $(UNIT_CTL)/phasor/tb.vvp
+# the rule sets take about 480,000 cycles, three minutes in Icarus, so they run in Verilator alone
+unit-ctl-phasor: $(UNIT_CTL)/phasor/cases/done $(UNIT_CTL)/phasor/rules/done $(UNIT_CTL)/phasor/obj/tb \
+    $(UNIT_CTL)/phasor/tb.vvp
 	$(call UNIT_CTL_RUN,$(UNIT_CTL)/phasor/verilator.log,$(call UNIT_CTL_VERILATOR,phasor) +dir=$(UNIT_CTL)/phasor/cases)
 	$(call UNIT_CTL_RUN,$(UNIT_CTL)/phasor/icarus.log,$(call UNIT_CTL_ICARUS,phasor) +dir=$(UNIT_CTL)/phasor/cases)
+	$(call UNIT_CTL_RUN,$(UNIT_CTL)/phasor/abort.log,$(call UNIT_CTL_VERILATOR,phasor) +dir=$(UNIT_CTL)/phasor/rules/abort)
+	$(call UNIT_CTL_RUN,$(UNIT_CTL)/phasor/reset.log,$(call UNIT_CTL_VERILATOR,phasor) +dir=$(UNIT_CTL)/phasor/rules/reset)
 
 unit-ctl-timebase: $(UNIT_CTL)/timebase/cases/done $(UNIT_CTL)/timebase/obj/tb $(UNIT_CTL)/timebase/tb.vvp
 	$(call UNIT_CTL_RUN,$(UNIT_CTL)/timebase/verilator.log,$(call UNIT_CTL_VERILATOR,timebase) +dir=$(UNIT_CTL)/timebase/cases)
@@ -114,6 +128,12 @@ endef
 
 unit-ctl-planted: $(foreach u,phasor timebase eth,$(UNIT_CTL)/$(u)/cases/done $(UNIT_CTL)/$(u)/obj/tb)
 	$(call UNIT_CTL_PLANT,phasor,weights.hex,30001,1,)
+	@mkdir -p $(UNIT_CTL)/planted
+	@if $(UNIT_CTL)/phasor/obj/tb +dir=$(UNIT_CTL)/phasor/cases +drop_step=200 > $(UNIT_CTL)/planted/phasor-drop.log 2>&1; \
+	    then echo "unit-ctl-planted: phasor passed with a step push dropped" >&2; exit 1; fi
+	@grep -q "seed request dropped, lane" $(UNIT_CTL)/planted/phasor-drop.log \
+	    || { echo "unit-ctl-planted: the dropped step push was not reported" >&2; exit 1; }
+	@echo "unit-ctl-planted: phasor caught a dropped step push: $$(grep -m 1 -o 'seed request dropped.*' $(UNIT_CTL)/planted/phasor-drop.log)"
 	$(call UNIT_CTL_PLANT,timebase,expected.hex,30001,1,)
 	$(call UNIT_CTL_PLANT,eth,frames.hex,110,1,+phy_in=$(UNIT_CTL)/planted/eth/phy_in.hex)
 	@echo "unit-ctl-planted: every testbench failed on its corrupted expected file"

@@ -86,6 +86,26 @@ module tb_unit_phasor;
         end
     endtask
 
+    // planted fault, +drop_step=N holds the scheduler's step pushes at zero on the cycle of the Nth
+    integer drop_step = 0, step_pushes = 0;
+    logic dropping = 1'b0;
+
+    initial if (!$value$plusargs("drop_step=%d", drop_step)) drop_step = 0;
+
+    always @(negedge clk) begin
+        if (dropping) begin
+            release dut.sched.lane_push_step;
+            dropping = 1'b0;
+        end else if (drop_step > 0 && dut.sched.lane_push_step != '0) begin
+            step_pushes = step_pushes + 1;
+            if (step_pushes == drop_step) begin
+                force dut.sched.lane_push_step = '0;
+                dropping = 1'b1;
+                $display("planted: step push %0d dropped on cycle %0d", step_pushes, cycle - 1);
+            end
+        end
+    end
+
     // monitor state
     integer read_due = -10;
     logic [31:0] read_expect;
