@@ -421,11 +421,11 @@ zero after ``rst_dp``. The reader fields of a side (base, running, flags,
 write phase) are also zero while its capture reset is asserted, while its
 sequencer has the reader disabled and while the tick is not locked. The
 other fields come from the sequencers in ``clk_eth`` and are zero only after
-``rst_eth`` (power-on and local PLL lock). They reach ``clk_dp`` through the
-word register and the read multiplexer register, two flops with no
-synchronizer of their own. A multi-bit ``clk_eth`` field is static while the
-busy bit of its side is 0, and a read while it is 1 can return a mix of old
-and new bits.
+``rst_eth`` (power-on and local PLL lock). They reach ``clk_dp`` as one word
+through a request and acknowledge handshake (``status_cross``): the
+``clk_eth`` side holds a copy of every field until the ``clk_dp`` side has
+taken it, so a read returns values that the sequencers held together, at
+most about 100 ns old.
 
 ====  =====  ======================  =====  =====================================  ==========================================
 Word  Bits   Name                    Reset  Meaning                                Set and cleared

@@ -307,8 +307,9 @@ Window    Host addresses               Frozen flag             Domain
 The bridge samples the synchronized flag before the first word and after
 the acknowledge of the last word, each time four cycles after the
 preceding acknowledge so that the flag has passed its synchronizer. If
-either sample is low, the operation returns NOT_FROZEN and its data must
-not be used. The owner of a window must drop its flag no later than the
+either sample is low, the operation returns NOT_FROZEN and every data word
+is 0. An address that is not a multiple of 4 is answered BAD_ADDRESS
+before the window is judged, and nothing is read. The owner of a window must drop its flag no later than the
 cycle after the write that releases the window. It must then keep the
 window contents unchanged for 16 of its own cycles.
 

@@ -274,7 +274,9 @@ Address                   Name            Bits  Access  Reset        Content
                                                                      flag
 0x0100_001C               DOMAIN_STATUS   7:0   R       input        0 local PLL locked, 1 station PLL locked, 4:2
                                                                      supervisor state, 6 MAC in reset, 7 clk_hr in
-                                                                     reset, after two flops
+                                                                     reset, after two flops. The state comes whole
+                                                                     through the status copy (capture chapter,
+                                                                     Capture status words)
 0x0100_0020               COUNT_LO        31:0  R       0            spectrum count bits 31:0. A read latches
                                                                      COUNT_HI
 0x0100_0024               COUNT_HI        15:0  R       0            spectrum count bits 47:32 as latched

@@ -267,7 +267,9 @@ first spectrum). Its history must be present, and its 128 values
 are ready within about 1,300 cycles of the start of the previous spectrum.
 A ``rd_start`` whose count is not the prepared one, or that comes before the
 previous spectrum has ended, sets the sequence error bit, and that spectrum's
-weights are zero. The simulation assertion ``seed request dropped`` fires
+weights are zero. A reset clears every slot of the scheduler's pipeline, so
+no seed or step requested before a reset reaches a lane after it, however
+short the reset. The simulation assertion ``seed request dropped`` fires
 when a reseed needs a history slot that an evaluation has begun to overwrite,
 or when a lane starts a spectrum without its eight bin-0 seeds and eight
 values of e.
