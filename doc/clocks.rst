@@ -258,87 +258,108 @@ its group gives the pair's longest reported path instead (marked p). That
 figure includes the 0.40 ns clock-to-output time of the launching flop,
 which the figures of single nets leave out.
 
-Figures are routed delays on seed 3 in ns, with the bound of the group.
+Figures are routed delays on seed 2 of the seventeenth full run in ns, with
+the bound of the group.
 
 ======================  ==================================  ======================================  =====  ======
-Group                   Signals                             Synchronizer                            Bound  Seed 3
+Group                   Signals                             Synchronizer                            Bound  Seed 2
 ======================  ==================================  ======================================  =====  ======
-clk_cap to clk_dp       FIFO write pointer (Gray)           two flops                               8.33   0.99
-\                       ``held``                            two flops                                      1.09
-\                       FIFO words (LUT RAM)                read at least two cycles after the             1.48 p
+clk_cap to clk_dp       FIFO write pointer (Gray)           two flops                               8.33   0.73
+\                       ``held``                            two flops                                      0.60
+\                       FIFO words (LUT RAM)                read at least two cycles after the             1.12 p
                                                             pointer shows them
-clk_dp to clk_cap       FIFO read pointer (Gray), ``hold``  two flops                               8.33   1.23
-clk_cap to clk_eth      acknowledge toggle, result          toggle through two flops, result held   8.0    0.80
+clk_dp to clk_cap       FIFO read pointer (Gray), ``hold``  two flops                               8.33   1.00
+clk_cap to clk_eth      acknowledge toggle, result          toggle through two flops, result held   8.0    0.75
                                                             until the next command
-clk_cap to CLKDIVF      ``alignwd``                         one pulse per slip, the divider is      11.1   2.73 p
+clk_cap to CLKDIVF      ``alignwd``                         one pulse per slip, the divider is      11.1   4.66 p
                                                             otherwise idle
-clk_eth to clk_cap      command toggle and fields           toggle through two flops, fields held   8.0    2.88
-                                                            until the acknowledge
-\                       ``cap_reset``                       ``io_reset_sync``, asserted at once,           2.32
+clk_cap to DELAYF       LOADN, MOVE, DIRECTION              none, the delay cell has no clock.      \-     \-
+                                                            MOVE is two cycles high and two low
+clk_eth to clk_cap      command toggle and fields           toggle through two flops, fields held   8.0    1.35
+                                                            until the acknowledge, decoded only in
+                                                            the cycle the request is seen
+\                       ``cap_reset``                       ``io_reset_sync``, asserted at once,           1.82
                                                             released on the domain's clock
-clk_eth to clk_dp       ``reader_enable``,                  two flops                               8.0    1.49
-                        ``supervisor_state``, capture and
-                        health status levels
-\                       ``board_tile`` (8 bits)             two flops, no Gray code. Static once           1.11
+clk_eth to clk_dp       ``reader_enable``, health levels    two flops                               8.0    1.05
+\                       supervisor state, capture           ``status_cross``: request toggle               1.16
+                        sequencer fields (95 bits)          through two flops, word held until the
+                                                            acknowledge
+\                       ``board_tile`` (8 bits)             two flops, no Gray code. Static once           1.01
                                                             the straps are read, and TILE takes it
                                                             only in a clk_dp reset of three or
                                                             more cycles
-\                       register bus request toggle,        toggle through two flops, data held            1.24
+\                       register bus request toggle,        toggle through two flops, data held            1.46
                         address and data                    until the acknowledge
-\                       ``cap_reset``, ``rst_mac``          ``io_reset_sync`` and two flops                1.95
-clk_dp to clk_eth       ``running``, ``realign``, capture   levels, two flops, one bit per event    8.0    1.73
-                        status, health bits 10 to 14
-\                       register bus acknowledge toggle     toggle through two flops                       0.58
-\                       ``rst_dp`` as domain status         two flops                                      1.84
-\                       correlator frozen flag              two flops, behind a LUT with                   3.16 p
-                                                            ``rst_dp``
+\                       ``cap_reset``, ``rst_mac``          ``io_reset_sync`` and two flops                1.44
+clk_dp to clk_eth       ``running``, capture status,        levels, two flops, one bit per event    8.0    1.06
+                        health bits 10 to 14
+\                       ``realign``                         two flops behind the OR of the word            1.06
+                                                            and frame error flags, which only rise
+                                                            until the reset that clears both
+\                       register bus and ``status_cross``   toggle through two flops                       0.58
+                        acknowledge toggles
+\                       ``rst_dp`` as domain status         two flops                                      1.00
+\                       correlator frozen flag              two flops, from a flop of its own              0.82
 clk_eth to clk_hr       register bus request toggle,        toggle through two flops, data held     8.0    1.01
                         address and data                    until the acknowledge
-clk_hr to clk_eth       acknowledge toggle, ``rst_hr``      two flops                               8.0    1.26
-clk_dp to clk_hr        transient FIFO write pointer        Gray code, two flops                    8.33   0.98
-\                       transient FIFO overflow             sticky level, two flops                        0.94
-\                       transient FIFO words (DP16KD)       read after the pointer shows them              4.84 p
+clk_hr to clk_eth       acknowledge toggle, ``rst_hr``      two flops                               8.0    0.67
+\                       transient frozen flag               two flops, from a flop of its own              0.97
+clk_dp to clk_hr        transient FIFO write pointer        Gray code, two flops                    8.33   0.99
+\                       transient FIFO overflow             sticky level, two flops                        1.19
+\                       transient FIFO words (DP16KD)       read after the pointer shows them              4.47 p
 clk_hr to clk_dp        transient FIFO read pointer         Gray code, two flops                    8.33   0.73
-\                       writer enable                       level, two flops                               1.01
-\                       SELECT and SHIFT                    held stable while the enable is high,          4.84 p
+\                       writer enable                       level, two flops                               0.55
+\                       SELECT and SHIFT                    held stable while the enable is high,          3.45 p
                                                             writes refused in RECORD and DRAIN
-\                       ``rst_hr``, transient FIFO reset    asserted asynchronously, released by a         2.82
+\                       ``rst_hr``, transient FIFO reset    asserted asynchronously, released by a         2.26
                         (OR of rst_dp and rst_hr)           synchronizer in each domain
-clk_eth to clk_eth_rx   receive FIFO read pointer (Gray)    two flops                               8.0    0.99
-clk_eth_rx to clk_eth   receive FIFO write pointer (Gray),  two flops                               8.0    0.93
+clk_eth to clk_eth_rx   receive FIFO read pointer (Gray)    two flops                               8.0    0.72
+clk_eth_rx to clk_eth   receive FIFO write pointer (Gray),  two flops                               8.0    0.55
                         ``rx_rst``
-clk_hr falling to       HyperRAM clock output levels        same PLL, fixed phase. The bound is     7.5    1.71 p
+clk_hr falling to       HyperRAM clock output levels        same PLL, fixed phase. The bound is     7.5    1.92 p
 clk_hr_90                                                   the 7.5 ns from a falling clk_hr edge
                                                             to the next clk_hr_90 edge
-clk_eth to clock        divider reset of each meter         two flops on the measured clock, bound  8.0    0.93
-meters                                                      5.55 for the 180 MHz bit clocks
-clock meters to         top divider bit of each meter       toggle through two flops                8.0    0.57
+clk_eth to clock        divider reset of each meter         none, an asynchronous reset of every    8.0    0.91
+meters                                                      ripple stage from a clk_eth flop that
+                                                            changes only at a supervisor reset,
+                                                            bound 5.55 for the 180 MHz bit clocks
+clock meters to         top divider bit of each meter       toggle through two flops                8.0    0.73
 clk_eth
-station_clk to clk_dp   sampled station clock               falling-edge sample, window checked     8.33   3.40 p
+station_clk to clk_dp   sampled station clock               falling-edge sample, window checked     8.33   3.19 p
                                                             per seed (Sample tick)
-pads to clk_dp          ``pps``                             two flops, window checked per seed      10.0   3.37 p
+pads to clk_dp          ``pps``                             two flops, window checked per seed      10.0   4.32 p
                                                             (I/O timing chapter)
-pads to clk_eth         straps, ``mdio``, ``adc_sdio``      two flops (I/O timing chapter)          8.0    4.76 p
-clk_hr to clk_rwds      ``read_gate`` into ``primed``       none, RWDS is quiet whenever the gate   5.0    1.72 p
+pads to clk_eth         straps, ``mdio``, ``adc_sdio``      two flops (I/O timing chapter)          8.0    5.43 p
+clk_hr to clk_rwds      ``read_gate`` into ``primed``       none, RWDS is quiet whenever the gate   5.0    1.63 p
                         through a LUT, DQ inputs (timed     changes (transient buffer chapter)
                         from the clk_hr of their IOLOGIC)
-clk_rwds to clk_hr      word file pointer (Gray)            two flops                               10.0   0.75
-\                       word file words (LUT RAM)           read after the pointer shows them              1.14 p
-clk_rwds falling to     lower byte into the word file       same clock, half period of the          4.8    1.52 p
+clk_rwds to clk_hr      word file pointer (Gray)            two flops                               10.0   0.55
+\                       word file words (LUT RAM)           read after the pointer shows them              0.94 p
+clk_rwds falling to     lower byte into the word file       same clock, half period of the          4.8    1.36 p
 rising                                                      9.6 ns constraint
-clk_eth to primitives   ``eclk_stop``, ``div_reset``, SDIO  static during capture, ECLKSYNCB        8.0    5.43 p
+clk_eth to primitives   ``eclk_stop``, ``div_reset``, SDIO  static during capture, ECLKSYNCB        8.0    5.74 p
 and pads                and MDIO output enables             synchronizes STOP (I/O timing chapter)
-clk_dp to pads          indicator LEDs                      none, no timing at the pin              16.67  7.64 p
-clk_hr to pads          DQ and RWDS output enable           one clk_hr cycle (I/O timing chapter)   10.0   2.55 p
+clk_dp to pads          indicator LEDs                      none, no timing at the pin              16.67  8.03 p
+clk_hr to pads          DQ and RWDS output enable           one clk_hr cycle (I/O timing chapter)   10.0   2.66 p
 ======================  ==================================  ======================================  =====  ======
 
 The FIFO pointers of both FIFOs also appear in the net list under the name
 of their binary pointer, because the top bit of a Gray code equals the top
 bit of the binary count and synthesis merges the two flops.
 
-The correlator frozen flag reaches its first synchronizer flop through a LUT
-that also takes ``rst_dp``, so that flop can see a glitch when both inputs
-change together. It should be registered in clk_dp before the crossing.
+The structure of every crossing is checked on the design as synthesis
+reads it by ``make cdc-check`` (``flow/cdc_check.py``, in CI). It traces
+each flop's clock to its PLL output, divider, buffer or pad, and lists
+every flop, memory port and primitive input that takes a signal from
+another clock. Each of them needs a row of ``constraints/cdc_rules.tsv``
+that names its kind (sync, levels, gray, handshake, static, reset, memory,
+io or phase) and its source, and the check fails on logic between a source
+flop and its first synchronizer flop or between the two flops unless the
+row allows it with its reason, on a multi-bit sync that is not Gray coded
+or static, on a handshake register that loads in every cycle, and on a
+row that matches nothing. It does not check the Gray property of a
+pointer, the reconvergence of separately synchronized bits or how long
+handshake data are held.
 
-On run 9 the nextpnr reports of all four seeds name the same 48 pairs, and
-each has a row.
+On the seventeenth run the reports of seeds 2, 3 and 4 name the same 51
+crossing pairs, and each has a row.

@@ -424,8 +424,8 @@ review reading, and are kept here with the same columns.
        flops, was a decode of the two state bits and of the reset, so it
        could glitch high on the step from ARMED to RUN.
      - medium
-     - ``frozen`` comes from a flop set and cleared with the state, gated
-       only by the reset.
+     - ``frozen`` comes from a flop set and cleared with the state (and,
+       after DR-43, from nothing else).
      - ``make unit-correlator`` (the freeze cycle is asserted exactly).
    * - DR-37
      - A clk_dp register write can land while the station PLL relocks after
@@ -445,6 +445,72 @@ review reading, and are kept here with the same columns.
      - The pre-place script binds each DQ bit's two flops in the tiles above
        its own pin, and nine DQ taps balance the hold and setup conditions.
      - The run summary's HyperRAM check on every seed of the release run.
+
+Findings on release 1.0
+-----------------------
+
+These were found in the placed and routed release 1.0 by working cases
+through its RTL, and were repaired in one change with a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-39
+     - A commit armed after a re-arm, 1.4 us before ``eval_start`` of n0,
+       started the short pass, and the ``eval_start`` aborted it after some
+       inputs. The half-shifted delays became D_i(n0), so inputs took the
+       delays of other inputs and of the new set with the weights of the old
+       one. A commit named after n0 and armed in the stop gave n0 the new
+       set's delays the same way.
+     - high
+     - The short pass computes into delays and a flag of its own, which
+       become the running delays only at the evaluation where its commit
+       takes effect.
+     - ``make unit-ctl`` (``rules/abort``), top-level ``commit-abort`` and
+       ``commit-abort-ahead``.
+   * - DR-40
+     - A block read whose window was released before its end check (a
+       station clock stop and return during a correlator dump) returned
+       NOT_FROZEN with the words read before the release.
+     - medium
+     - A block read that fails part-way or at its end check writes every
+       data word again as 0.
+     - ``make host-dev`` (``block_release``, ``block_failure``), top-level
+       ``block-read-release`` and ``block-read-timeout``.
+   * - DR-41
+     - An unaligned block read inside a window that was not frozen got
+       NOT_FROZEN instead of BAD_ADDRESS.
+     - low
+     - The alignment is judged with the window, before the frozen flag.
+     - ``make host-dev`` (``block_unaligned``), top-level
+       ``block-read-unaligned``.
+   * - DR-42
+     - A host reset of clk_dp (a set and a clear of DOMAIN_RESET bit 0 in
+       one request) landing while the phasor scheduler pushed seeds left
+       pushes in its 23-cycle slot pipeline, which reached the lanes after
+       the reset and tripped the seed assertion.
+     - medium
+     - Every kind of the slot pipeline is cleared by reset.
+     - ``make unit-ctl`` (``rules/reset``), top-level ``dp-reset-short-0``
+       to ``-3``.
+   * - DR-43
+     - The capture sequencer fields of CAP_STATUS and the supervisor state
+       of DOMAIN_STATUS crossed from clk_eth into clk_dp through plain
+       flops with the word multiplexer between them, so a read could return
+       bits of two values. The correlator frozen flag crossed behind a LUT
+       with the reset and the transient frozen flag behind a decode of the
+       state.
+     - medium
+     - The fields and the state cross as one word through a request and
+       acknowledge handshake (``status_cross``); both frozen flags are flops
+       of their own.
+     - ``make cdc-check`` (failed on 20 endpoints of release 1.0).
 
 
 Findings on the HyperRAM read design

@@ -13,20 +13,15 @@ and keeps the word file, its pointer and ``primed`` in X 100 to 108, Y 92 to
 it on one seed with the placer's own choice (``runs/io-timing.md``). No
 other region is used.
 
-The unit table below describes seed 3 of the ninth full run
-(``runs/pnr-full-9.md``, RTL of commit ``9548a72``), which was the committed
-seed when this chapter was written. The release places the image with seed
-4 of the fourteenth run (``runs/pnr-full-14.md``), drawn in
-``runs/pnr-full-14-placement.png`` by ``flow/placement_png.py``. The units
-keep the same arrangement in it: the phasor generator on the left, the
-FFTs and the filter below it, the beam lanes and correlator in the middle,
-the Ethernet port and bridge at the top right, and the transient buffer and
-link next to their banks at the bottom right. The routed design is a build
-output and is not committed. The table is produced from it by
+The unit table below describes the committed seed 2 of the seventeenth full
+run (``runs/pnr-full-17.md``, release 1.1), drawn in
+``runs/pnr-full-17-placement.png`` by ``flow/placement_png.py``. The routed
+design is a build output and is not committed. The table is produced from
+it by
 
 .. code-block:: sh
 
-   python3 scripts/floorplan_report.py build/full/seed4/routed.json --primitives
+   python3 scripts/floorplan_report.py build/full/seed2/routed.json --primitives
 
 Coordinates are nextpnr tile coordinates. X runs from 0 on the left edge to
 126 on the right edge, and Y from 0 on the top edge to 95 on the bottom edge.
@@ -75,28 +70,28 @@ is the mean position of the logic cells.
 Unit                       COMB    FF      Core X    Core Y    Centroid  EBR rows        Multiplier
                                                                                          rows
 =========================  ======  ======  ========  ========  ========  ==============  =============
-phasor generator           6,264   17,188  8-61      14-74     33,42     70 (4)          10, 34, 58 (26)
-beam lanes                 4,946   4,015   64-100    28-91     80,56     70, 82 (4)      10, 34, 58 (24)
-FFT 1                      3,807   2,797   52-92     5-55      70,29     46, 70 (10)     10, 34, 58 (16)
-FFT 0                      3,806   2,795   35-77     7-68      58,44     46, 70 (10)     10, 58 (16)
-host port                  3,162   2,667   102-121   18-54     112,33    22, 46 (3)      --
-coarse delay and filter    2,581   2,203   8-51      61-83     33,73     70, 82 (50)     58 (16)
-Ethernet port              2,453   1,574   80-111    4-16      96,11     --              --
-correlator                 1,805   2,254   80-98     47-73     89,58     46, 70 (32)     34, 58 (8)
-transient buffer           1,272   1,168   51-115    76-86     94,81     82 (1)          --
-channel memory             1,106   1,292   56-83     20-83     69,34     22 (32)         --
-capture right              1,326   713     55-114    59-88     85,71     --              --
-capture left               1,316   713     9-99      48-74     45,63     --              --
-link framer                1,291   564     83-122    84-93     103,89    --              --
-supervisor                 1,120   547     96-109    21-53     101,40    --              --
-board control              1,025   591     85-111    14-51     102,36    --              --
-datapath registers         487     945     43-104    56-80     86,72     --              --
-timebase                   565     501     74-95     75-83     83,79     --              --
-link lanes                 0       24      121-124   71-84     123,78    --              --
+phasor generator           6,418   17,340  9-62      8-75      34,39     70, 82 (4)      10, 34, 58 (26)
+beam lanes                 4,948   4,069   58-97     31-90     77,53     70 (4)          10, 34 (24)
+FFT 0                      3,807   2,798   34-92     21-67     59,51     46, 70 (10)     34, 58 (16)
+FFT 1                      3,807   2,798   31-83     9-44      56,26     22, 46 (10)     10, 34 (16)
+host port                  3,295   2,698   102-121   24-55     112,39    46 (3)          --
+coarse delay and filter    2,573   2,688   11-49     65-85     31,75     70, 82 (50)     58 (16)
+Ethernet port              2,503   1,574   90-114    3-21      103,13    --              --
+correlator                 1,801   2,204   70-87     43-76     78,59     46, 70 (32)     58 (8)
+transient buffer           1,708   1,429   50-114    75-86     95,80     82 (2)          --
+channel memory             1,114   1,298   60-87     20-79     73,34     22 (32)         --
+capture right              1,471   776     52-117    57-90     87,70     --              --
+capture left               1,465   776     16-85     52-76     55,65     --              --
+link framer                1,298   565     89-121    83-91     104,87    --              --
+supervisor                 1,188   586     89-104    25-57     96,45     --              --
+board control              980     596     94-104    26-56     98,43     --              --
+datapath registers         498     946     34-99     59-78     81,70     --              --
+timebase                   561     502     69-93     72-81     80,77     --              --
+link lanes                 0       24      121-124   71-85     123,78    --              --
 =========================  ======  ======  ========  ========  ========  ==============  =============
 
 Numbers in parentheses are the blocks of the unit in those rows. The top
-level holds a further 2,762 COMB cells, mostly LUTs that yosys named after
+level holds a further 2,898 COMB cells, mostly LUTs that yosys named after
 top-level nets, spread over the die.
 
 Placement against the banks
@@ -110,14 +105,14 @@ corner beside the link lanes of bank 3, and the transient buffer along the
 bottom next to the HyperRAM pins of bank 4, with its FIFO in EBR row 82.
 The capture word logic of each side stays at its bank, and the reader of
 each side, which runs in ``clk_dp``, is pulled towards the datapath, which
-is why the core box of the left side reaches X 99.
+is why the core box of the left side reaches X 85.
 
 The datapath does not follow the split by side of the architecture. The
-phasor generator fills the left half between Y 14 and Y 74, because it has
+phasor generator fills the left half between Y 8 and Y 75, because it has
 the most registers and no connection to a pin. The coarse delay and filter
 take the lower left beside bank 6 and use EBR rows 70 and 82 for their
 rings and coefficients. Both FFTs sit in the upper middle, with their
-delay lines in EBR rows 46 and 70 and their multipliers in all three
+delay lines in EBR rows 22 to 70 and their multipliers in all three
 multiplier rows, so neither FFT sits on the side of its ADCs. The channel
 memory takes 32 sites of EBR row 22 near the centre, and the beam lanes and
 the correlator lie to its right and below it, towards the link framer that
@@ -126,21 +121,23 @@ takes the beams.
 Closure
 -------
 
-On this seed every clock is met (``runs/pnr-full-9.md``). The critical
-path of ``clk_dp`` is the phasor generator's commit decode, from its
-register slice near X 77 to the evaluator near X 63, with 7.80 ns against
-8.33 ns.
+On this seed every clock is met (``runs/pnr-full-17.md``). The critical
+path of ``clk_dp`` is the datapath register decode, from the registered bus
+address near X 103 to the reset of the CAP_STATUS word register near X 108,
+with 7.35 ns against 8.33 ns.
 
 .. code-block:: text
 
    Info: Critical path report for clock '$glbnet$clk_dp' (posedge -> posedge):
-   Info:   clk-to-q  0.40  0.40 Source phasor_slice.reg_addr_TRELLIS_FF_Q_10.Q
-   Info:    routing  0.81  4.60 Net phasors.commit_arm (76,80) -> (63,80)
-   Info:      setup  0.29  7.80 Source phasors.eval.word_TRELLIS_FF_Q_8.LSR
-   Info: 1.94 ns logic, 5.86 ns routing
+   Info:   clk-to-q  0.40  0.40 Source registers.bus_addr_TRELLIS_FF_Q_9.Q
+   Info:    routing  2.04  2.44 Net unit_addr[10] (103,66) -> (78,74)
+   Info:      setup  0.29  7.35 Source registers.capture_word_TRELLIS_FF_Q_3.LSR
+   Info: 1.90 ns logic, 5.44 ns routing
 
-The misses of seeds 1 and 4 in the same run are the bank handshake of the
-channel memory, between the full flags next to the FFTs and the reader near
-the centre. If a later change loses closure, a region that keeps the
+Seed 4 of the same run misses ``clk_dp`` on the correlator's spectrum
+decision, from its remaining count through ``take`` and ``take_last`` to
+the enables of the final count, 8.77 ns with 7.11 ns of routing. The run
+record gives every seed.
+If a later change loses closure, a region that keeps the
 channel memory, the FFTs and the beam lanes together is the first step, and
 it would be a pre-place script of the flow with its reason.

@@ -581,6 +581,9 @@ bit 15 set        in the expected file, a byte that is not compared
 0x5kii            clk_dp register word ii has been written exactly k times
 0x6nnn            pulse the clk_dp reset for 20 clk_eth cycles, nnn cycles later
 0x7kii            clk_dp register word ii has been written at most k times
+0x8snn            exactly nn engine accesses (s = 0), clk_dp strobes (1) or
+                  clk_hr strobes (2) since count s was last checked, 0x8F00
+                  restarts every count
 ================  ==============================================================
 
 =========================  ===============================================================
@@ -598,3 +601,17 @@ errors                     operation errors, frozen windows, malformed requests,
 =========================  ===============================================================
 
 The first six come from the counterexamples of the models.
+``tests/cases/host_rules/host_rules.py`` writes three more into the build
+folder of ``make host-dev``, with their expected replies built from the
+rules of this chapter.
+
+=========================  ===============================================================
+Case                       Content
+=========================  ===============================================================
+block_release              the frozen flag of either window dropped 10 or 25 words into a
+                           40-word block read, NOT_FROZEN and every word 0
+block_failure              a clk_dp reset (IN_RESET) and a clk_dp stop (TIMEOUT) part-way
+                           through a block read, every word 0
+block_unaligned            six unaligned block reads in both windows, frozen and not,
+                           BAD_ADDRESS with no engine access or strobe
+=========================  ===============================================================

@@ -25,8 +25,9 @@ and the budget section. The run summary prints each figure per seed as an
 ``io`` line and fails when a figure is missing, has fewer ports than the row
 expects, or leaves its window. The same script measures the figures on an
 older routed design with ``make io-paths IO_RUN=folder``. Routed values in
-the tables are those of the committed seed 3 of the ninth full run, and the
-run record of the I/O figures gives all four seeds.
+the tables are those of seed 3 of the ninth full run, and the run record
+of the I/O figures gives all four seeds. The run summaries of later runs,
+the seventeenth among them, print the same figures per seed.
 
 nextpnr-ecp5 0.11.1 gives the dedicated I/O paths fixed delays (0.05 ns from
 a pad to its input register, 0.10 ns from an output register to its pad) and

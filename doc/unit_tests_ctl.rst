@@ -96,7 +96,21 @@ reset                           rst_dp for 20 cycles 1,500 cycles into a spectru
                                 armed before the first evaluation (the short pass)
 seed requests                   the run fails if the log contains
                                 ``seed request dropped``
+aborted short pass              ``rules/abort``: five re-arms, with commits armed
+                                168, 40 and 330 cycles before ``eval_start`` (into
+                                and out of a set that raises the delay-limit flag),
+                                a commit named for n0 + 3 whose short pass ends
+                                before n0, and an on-time commit. Delays, flag and
+                                weights of every spectrum against the model
+short resets                    ``rules/reset``: clk_dp resets of 1 to 22 cycles,
+                                each on the cycle after a group of eight pushes,
+                                across groups 1 to 16, each followed by a new run
 ==============================  ====================================================
+
+``tests/cases/unit_ctl/phasor_rules.cpp`` writes the two sets in the format
+of the main set, and they run in Verilator only (about 480,000 cycles). The
+planted run of ``unit-ctl-planted`` also forces the 200th step push to zero
+(``+drop_step=200``), which must trip the seed assertion.
 
 The model applies inversion to the LO term alone, so the inversion test is a
 bit-exact check of DR-10 at unit level. The seed-drop assertion of the
@@ -289,6 +303,8 @@ Unit               Simulator   Checks passed
 =================  ==========  =============
 phasor generator   Verilator   690,194
 phasor generator   Icarus      690,194
+phasor, abort      Verilator   1,190,155
+phasor, reset      Verilator   1,651,875
 timebase           Verilator   69,810
 timebase           Icarus      69,810
 Ethernet port      Verilator   298

@@ -342,7 +342,36 @@ Test                      Target        Stimulus                                
                                         count and committed there, checked against the
                                         same model run
 ``rearm-lead-outside``    tbtop-gaps    the same, written 99.5 us before the edge        the same           \-
+``commit-abort``          tbtop-corner  set A runs 17 spectra, set B in the shadow       all, DELAY words   DR-39
+                                        bank, a re-arm 200 us before its edge and a      and PHASOR_STATUS
+                                        commit for n0 that arms 1.4 us before            during n0
+                                        ``eval_start`` of n0, inside the short pass
+``commit-abort-ahead``    tbtop-corner  the same with the commit named for n0 + 3, so    the same           DR-39
+                                        that the short pass ends before n0
+``dp-reset-short-0``      tbtop-corner  a set and a clear of DOMAIN_RESET bit 0 in one   all, no seed       DR-42
+to ``-3``                               request, reaching clk_dp 3.39, 5.19, 6.99 and    assertion, the
+                                        8.19 us after a ``blk_start`` while seeds are    landing time
+                                        pushed, then TILE, INVERTED, ENABLE, a commit
+                                        and an arm
+``block-read-release``    tbtop-corner  correlator FROZEN, a 170-word block read, the    status and zeros   DR-40
+                                        station clock stopped for 4 us 4 us into it,
+                                        so the return resets clk_dp before the end
+                                        check
+``block-read-timeout``    tbtop-corner  the same read with five 1 us stops 8 us apart,   status and zeros   DR-40
+                                        so the held access ends TIMEOUT part-way
+``block-read-unaligned``  tbtop-corner  unaligned block reads in both windows, frozen    status, zeros,     DR-41
+                                        and not, with aligned reads as controls          refused-read
+                                                                                         flags
 ========================  ============  ===============================================  =================  ==========
+
+The corner cases run in ``tbtop-full`` too. ``commit-abort``,
+``commit-abort-ahead`` and ``dp-reset-short-*`` take their expected frames
+from ``phasor_rules_case`` (``tests/cases/top/phasor_rules_case.cpp``), which
+carries the model's phasor state from the run before a re-arm or a reset
+into the next one, where ``top_case`` starts every segment afresh. A
+``dp-reset-short`` case fails when its reset request reaches clk_dp more
+than 0.05 us from its planned time, because the window in which a reset
+leaves pushes in flight is about 0.2 us wide in every 0.6 us.
 
 In every run with more than one start, and across the runs of a suite, the
 latency must not change. ``tbtop-full`` compares the latencies of all its
@@ -678,6 +707,8 @@ Target                   Runs                                                CI 
                          on the normal, shortened-second, small-ring and
                          early-ADC builds, ``TBTOP_JOBS`` at a time
 ``tbtop-gaps``           the gap cases alone                                 no   18 min
+``tbtop-corner``         the phasor commit and reset cases and the block     no   4 min
+                         read cases alone
 ``tbtop-gaps-planted``   the planted gap cases                               no   11 min
 ``tbtop-transient``      the transient cases and their planted runs          no   5 min
 ``tbtop-link-loss``      ``link-loss`` and ``planted-link``                  no   9 min
@@ -772,14 +803,12 @@ testbenches has not been measured and is never counted in this figure.
 Coverage results
 ^^^^^^^^^^^^^^^^
 
-The release run was made with ``make coverage`` from a clean clone of
-commit ``18e8f7f`` with an empty build folder. It ran every case of the
-``full`` suite on the coverage builds of the normal, shortened-second,
-small-ring and early-ADC benches, and ended with 77 passed and 0 failed in
-84.8 min, three cases at a time on a machine that also ran the other
-release runs. The release commit differs from ``18e8f7f`` only in the
-capture sequencer's eye arithmetic and the phasor scheduler's follow
-compare, and the figure was not taken again on it.
+The release run was made with ``make coverage COVERAGE_JOBS=6`` from a
+clean clone of commit ``3c3ac8c`` (the RTL of release 1.1) with an empty
+build folder. It ran every case of the ``full`` suite on the coverage
+builds of the normal, shortened-second, small-ring and early-ADC benches,
+and ended with 86 passed and 0 failed in 24.3 min, on a machine that also
+ran the other release runs.
 
 ============  =====  =======  ======  =======
 Unit          Lines  Covered  Partly  Percent
@@ -789,23 +818,23 @@ board           204      201      13   98.5 %
 chanmem         153      150       5   98.0 %
 common            5        5       0  100.0 %
 correlator      209      204       6   97.6 %
-dpregs          108      107       1   99.1 %
+dpregs          119      119       0  100.0 %
 eth             776      736      13   94.8 %
 fft             114      109       4   95.6 %
-host            688      645      21   93.8 %
-io              494      469      18   94.9 %
+host            698      665      17   95.3 %
+io              498      473      18   95.0 %
 link            162      162       0  100.0 %
 pfb             112      112       2  100.0 %
-phasor          592      578      13   97.6 %
-supervisor      174      156       5   89.7 %
+phasor          618      604      13   97.7 %
+supervisor      174      160       5   92.0 %
 timebase        129      129       6  100.0 %
 top             107      105       2   98.1 %
-transient       494      491      11   99.4 %
-overall        4665     4499     122   96.4 %
+transient       501      498      13   99.4 %
+overall        4723     4572     119   96.8 %
 ============  =====  =======  ======  =======
 
 The groups below were counted on the earlier run of commit ``64f8fce``
-(96.1 % of 4,479 lines); the release run leaves 166 lines uncovered, and
+(96.1 % of 4,479 lines); the release run leaves 151 lines uncovered, and
 its list is in ``build/coverage/full.txt``.
 
 

@@ -1,6 +1,6 @@
 .PHONY: synth pack pnr pnr-seeds bitstream pnr-summary-check
 
-PNR_SEED ?= 4
+PNR_SEED ?= 2
 PNR_SEEDS ?= 1 2 3 4
 
 synth:
