@@ -424,8 +424,8 @@ review reading, and are kept here with the same columns.
        flops, was a decode of the two state bits and of the reset, so it
        could glitch high on the step from ARMED to RUN.
      - medium
-     - ``frozen`` comes from a flop set and cleared with the state (and,
-       after DR-43, from nothing else).
+     - ``frozen`` comes from a flop set and cleared with the state, gated
+       only by the reset.
      - ``make unit-correlator`` (the freeze cycle is asserted exactly).
    * - DR-37
      - A clk_dp register write can land while the station PLL relocks after
@@ -503,13 +503,14 @@ through its RTL, and were repaired in one change with a new layout.
      - The capture sequencer fields of CAP_STATUS and the supervisor state
        of DOMAIN_STATUS crossed from clk_eth into clk_dp through plain
        flops with the word multiplexer between them, so a read could return
-       bits of two values. The correlator frozen flag crossed behind a LUT
-       with the reset and the transient frozen flag behind a decode of the
-       state.
+       bits of two values. The transient frozen flag crossed behind a decode
+       of the state.
      - medium
      - The fields and the state cross as one word through a request and
-       acknowledge handshake (``status_cross``); both frozen flags are flops
-       of their own.
+       acknowledge handshake (``status_cross``), and the transient frozen
+       flag is a flop of its own. The correlator's flag stays the AND of
+       its flop and its reset flop, which cannot glitch because the two
+       never change on one edge.
      - ``make cdc-check`` (failed on 20 endpoints of release 1.0).
 
 

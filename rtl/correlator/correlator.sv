@@ -353,8 +353,10 @@ module correlator #(
         end
     end
 
-    // Frozen crosses to clk_eth, so it is a flop set with the state and not a decode of the
-    // state bits, which could glitch from ARMED to RUN. A reset drops it a cycle after rst.
+    // Frozen crosses to clk_eth, so it comes from a flop set with the state and not from a
+    // decode of the state bits, which could glitch from ARMED to RUN. The AND with rst cannot
+    // glitch either, because the flop falls only on the edge after rst rises and a reset
+    // lasts at least two cycles.
     logic frozen_state;
 
     always_ff @(posedge clk)
@@ -363,7 +365,7 @@ module correlator #(
         else if (spectrum_done && side_last[WRITE_STAGE])
             frozen_state <= 1'b1;
 
-    assign frozen = frozen_state;
+    assign frozen = frozen_state && !rst;
 
     // register reads, two cycles
     logic [31:0] control_word, control_q;

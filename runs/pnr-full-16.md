@@ -1,7 +1,7 @@
 # Full device, sixteenth place and route (repairs, second layout)
 
 RTL of the repairs with the short pass's copy into `delay_next` a cycle
-after `start_go`, but without the frozen flag flops of the final repair. `make
+after `start_go`, but without the transient frozen flag flop of the final repair. `make
 pnr-seeds`, four seeds side by side, 22 minutes.
 
 ## Result
@@ -21,5 +21,5 @@ inside its window, no hold violation line).
 | clk_rwds | 104.2 | 368.46 | 368.46 | 388.80 | 364.70 |
 | rgmii_rxc | 125 | 187.55 | 222.07 | 212.45 | 194.70 |
 
-The frozen flag flops of the correlator and the transient buffer came after
-this run, so the release run of the repairs is the one that counts.
+The transient frozen flag flop came after this run, so the release run of
+the repairs is the one that counts.

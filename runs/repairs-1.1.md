@@ -41,7 +41,7 @@ the engine access count of `block_unaligned` shows the bridge request that
 the release RTL made for them.
 
 The top-level phasor cases ran on the first repaired tree (before the
-delay copy moved a cycle later and before the frozen flag flops), and the
+delay copy moved a cycle later and before the transient frozen flag flop), and the
 whole corner suite runs again on the final RTL in the release record.
 
 ## Checks seen to fail
