@@ -258,89 +258,91 @@ its group gives the pair's longest reported path instead (marked p). That
 figure includes the 0.40 ns clock-to-output time of the launching flop,
 which the figures of single nets leave out.
 
-Figures are routed delays on seed 2 of the seventeenth full run in ns, with
+Figures are routed delays on seed 2 of the eighteenth full run in ns, with
 the bound of the group.
 
 ======================  ==================================  ======================================  =====  ======
 Group                   Signals                             Synchronizer                            Bound  Seed 2
 ======================  ==================================  ======================================  =====  ======
-clk_cap to clk_dp       FIFO write pointer (Gray)           two flops                               8.33   0.73
-\                       ``held``                            two flops                                      0.60
-\                       FIFO words (LUT RAM)                read at least two cycles after the             1.12 p
+clk_cap to clk_dp       FIFO write pointer (Gray)           two flops                               8.33   0.71
+\                       ``held``                            two flops                                      0.54
+\                       FIFO words (LUT RAM)                read at least two cycles after the             1.11 p
                                                             pointer shows them
-clk_dp to clk_cap       FIFO read pointer (Gray), ``hold``  two flops                               8.33   1.00
-clk_cap to clk_eth      acknowledge toggle, result          toggle through two flops, result held   8.0    0.75
+clk_dp to clk_cap       FIFO read pointer (Gray), ``hold``  two flops                               8.33   1.09
+clk_cap to clk_eth      acknowledge toggle, result          toggle through two flops, result held   8.0    0.74
                                                             until the next command
-clk_cap to CLKDIVF      ``alignwd``                         one pulse per slip, the divider is      11.1   4.66 p
+clk_cap to CLKDIVF      ``alignwd``                         one pulse per slip, the divider is      11.1   4.75 p
                                                             otherwise idle
 clk_cap to DELAYF       LOADN, MOVE, DIRECTION              none, the delay cell has no clock.      \-     \-
                                                             MOVE is two cycles high and two low
 clk_eth to clk_cap      command toggle and fields           toggle through two flops, fields held   8.0    1.35
                                                             until the acknowledge, decoded only in
                                                             the cycle the request is seen
-\                       ``cap_reset``                       ``io_reset_sync``, asserted at once,           1.82
+\                       ``cap_reset``                       ``io_reset_sync``, asserted at once,           1.48
                                                             released on the domain's clock
-clk_eth to clk_dp       ``reader_enable``, health levels    two flops                               8.0    1.05
-\                       supervisor state, capture           ``status_cross``: request toggle               1.16
+clk_eth to clk_dp       ``reader_enable``, health levels    two flops                               8.0    1.76
+\                       supervisor state, capture           ``status_cross``: request toggle               1.23
                         sequencer fields (95 bits)          through two flops, word held until the
                                                             acknowledge
-\                       ``board_tile`` (8 bits)             two flops, no Gray code. Static once           1.01
+\                       ``board_tile`` (8 bits)             two flops, no Gray code. Static once           1.25
                                                             the straps are read, and TILE takes it
                                                             only in a clk_dp reset of three or
                                                             more cycles
-\                       register bus request toggle,        toggle through two flops, data held            1.46
+\                       register bus request toggle,        toggle through two flops, data held            1.25
                         address and data                    until the acknowledge
-\                       ``cap_reset``, ``rst_mac``          ``io_reset_sync`` and two flops                1.44
-clk_dp to clk_eth       ``running``, capture status,        levels, two flops, one bit per event    8.0    1.06
+\                       ``cap_reset``, ``rst_mac``          ``io_reset_sync`` and two flops                1.91
+clk_dp to clk_eth       ``running``, capture status,        levels, two flops, one bit per event    8.0    1.66
                         health bits 10 to 14
-\                       ``realign``                         two flops behind the OR of the word            1.06
+\                       ``realign``                         two flops behind the OR of the word            2.34 p
                                                             and frame error flags, which only rise
                                                             until the reset that clears both
-\                       register bus and ``status_cross``   toggle through two flops                       0.58
+\                       register bus and ``status_cross``   toggle through two flops                       0.81
                         acknowledge toggles
-\                       ``rst_dp`` as domain status         two flops                                      1.00
-\                       correlator frozen flag              two flops, from a flop of its own              0.82
+\                       ``rst_dp`` as domain status         two flops                                      0.75
+\                       correlator frozen flag              two flops, behind the AND of its flop                 2.34 p
+                                                            and the reset flop, which never change
+                                                            on one edge
 clk_eth to clk_hr       register bus request toggle,        toggle through two flops, data held     8.0    1.01
                         address and data                    until the acknowledge
-clk_hr to clk_eth       acknowledge toggle, ``rst_hr``      two flops                               8.0    0.67
-\                       transient frozen flag               two flops, from a flop of its own              0.97
-clk_dp to clk_hr        transient FIFO write pointer        Gray code, two flops                    8.33   0.99
-\                       transient FIFO overflow             sticky level, two flops                        1.19
-\                       transient FIFO words (DP16KD)       read after the pointer shows them              4.47 p
-clk_hr to clk_dp        transient FIFO read pointer         Gray code, two flops                    8.33   0.73
-\                       writer enable                       level, two flops                               0.55
-\                       SELECT and SHIFT                    held stable while the enable is high,          3.45 p
+clk_hr to clk_eth       acknowledge toggle, ``rst_hr``      two flops                               8.0    0.97
+\                       transient frozen flag               two flops, from a flop of its own              0.81
+clk_dp to clk_hr        transient FIFO write pointer        Gray code, two flops                    8.33   1.18
+\                       transient FIFO overflow             sticky level, two flops                        1.26
+\                       transient FIFO words (DP16KD)       read after the pointer shows them              6.11 p
+clk_hr to clk_dp        transient FIFO read pointer         Gray code, two flops                    8.33   1.10
+\                       writer enable                       level, two flops                               0.57
+\                       SELECT and SHIFT                    held stable while the enable is high,          3.73 p
                                                             writes refused in RECORD and DRAIN
-\                       ``rst_hr``, transient FIFO reset    asserted asynchronously, released by a         2.26
+\                       ``rst_hr``, transient FIFO reset    asserted asynchronously, released by a         2.27
                         (OR of rst_dp and rst_hr)           synchronizer in each domain
-clk_eth to clk_eth_rx   receive FIFO read pointer (Gray)    two flops                               8.0    0.72
-clk_eth_rx to clk_eth   receive FIFO write pointer (Gray),  two flops                               8.0    0.55
+clk_eth to clk_eth_rx   receive FIFO read pointer (Gray)    two flops                               8.0    0.88
+clk_eth_rx to clk_eth   receive FIFO write pointer (Gray),  two flops                               8.0    0.73
                         ``rx_rst``
-clk_hr falling to       HyperRAM clock output levels        same PLL, fixed phase. The bound is     7.5    1.92 p
+clk_hr falling to       HyperRAM clock output levels        same PLL, fixed phase. The bound is     7.5    2.04 p
 clk_hr_90                                                   the 7.5 ns from a falling clk_hr edge
                                                             to the next clk_hr_90 edge
-clk_eth to clock        divider reset of each meter         none, an asynchronous reset of every    8.0    0.91
+clk_eth to clock        divider reset of each meter         none, an asynchronous reset of every    8.0    0.90
 meters                                                      ripple stage from a clk_eth flop that
                                                             changes only at a supervisor reset,
                                                             bound 5.55 for the 180 MHz bit clocks
-clock meters to         top divider bit of each meter       toggle through two flops                8.0    0.73
+clock meters to         top divider bit of each meter       toggle through two flops                8.0    0.55
 clk_eth
-station_clk to clk_dp   sampled station clock               falling-edge sample, window checked     8.33   3.19 p
+station_clk to clk_dp   sampled station clock               falling-edge sample, window checked     8.33   5.22 p
                                                             per seed (Sample tick)
-pads to clk_dp          ``pps``                             two flops, window checked per seed      10.0   4.32 p
+pads to clk_dp          ``pps``                             two flops, window checked per seed      10.0   3.38 p
                                                             (I/O timing chapter)
-pads to clk_eth         straps, ``mdio``, ``adc_sdio``      two flops (I/O timing chapter)          8.0    5.43 p
-clk_hr to clk_rwds      ``read_gate`` into ``primed``       none, RWDS is quiet whenever the gate   5.0    1.63 p
+pads to clk_eth         straps, ``mdio``, ``adc_sdio``      two flops (I/O timing chapter)          8.0    4.67 p
+clk_hr to clk_rwds      ``read_gate`` into ``primed``       none, RWDS is quiet whenever the gate   5.0    1.64 p
                         through a LUT, DQ inputs (timed     changes (transient buffer chapter)
                         from the clk_hr of their IOLOGIC)
-clk_rwds to clk_hr      word file pointer (Gray)            two flops                               10.0   0.55
-\                       word file words (LUT RAM)           read after the pointer shows them              0.94 p
+clk_rwds to clk_hr      word file pointer (Gray)            two flops                               10.0   0.58
+\                       word file words (LUT RAM)           read after the pointer shows them              0.97 p
 clk_rwds falling to     lower byte into the word file       same clock, half period of the          4.8    1.36 p
 rising                                                      9.6 ns constraint
-clk_eth to primitives   ``eclk_stop``, ``div_reset``, SDIO  static during capture, ECLKSYNCB        8.0    5.74 p
+clk_eth to primitives   ``eclk_stop``, ``div_reset``, SDIO  static during capture, ECLKSYNCB        8.0    6.49 p
 and pads                and MDIO output enables             synchronizes STOP (I/O timing chapter)
-clk_dp to pads          indicator LEDs                      none, no timing at the pin              16.67  8.03 p
-clk_hr to pads          DQ and RWDS output enable           one clk_hr cycle (I/O timing chapter)   10.0   2.66 p
+clk_dp to pads          indicator LEDs                      none, no timing at the pin              16.67  7.39 p
+clk_hr to pads          DQ and RWDS output enable           one clk_hr cycle (I/O timing chapter)   10.0   2.50 p
 ======================  ==================================  ======================================  =====  ======
 
 The FIFO pointers of both FIFOs also appear in the net list under the name
@@ -361,5 +363,5 @@ row that matches nothing. It does not check the Gray property of a
 pointer, the reconvergence of separately synchronized bits or how long
 handshake data are held.
 
-On the seventeenth run the reports of seeds 2, 3 and 4 name the same 51
+On the eighteenth run the reports of all four seeds name the same 51
 crossing pairs, and each has a row.

@@ -13,9 +13,9 @@ and keeps the word file, its pointer and ``primed`` in X 100 to 108, Y 92 to
 it on one seed with the placer's own choice (``runs/io-timing.md``). No
 other region is used.
 
-The unit table below describes the committed seed 2 of the seventeenth full
-run (``runs/pnr-full-17.md``, release 1.1), drawn in
-``runs/pnr-full-17-placement.png`` by ``flow/placement_png.py``. The routed
+The unit table below describes the committed seed 2 of the eighteenth full
+run (``runs/pnr-full-18.md``, release 1.1), drawn in
+``runs/pnr-full-18-placement.png`` by ``flow/placement_png.py``. The routed
 design is a build output and is not committed. The table is produced from
 it by
 
@@ -70,28 +70,28 @@ is the mean position of the logic cells.
 Unit                       COMB    FF      Core X    Core Y    Centroid  EBR rows        Multiplier
                                                                                          rows
 =========================  ======  ======  ========  ========  ========  ==============  =============
-phasor generator           6,418   17,340  9-62      8-75      34,39     70, 82 (4)      10, 34, 58 (26)
-beam lanes                 4,948   4,069   58-97     31-90     77,53     70 (4)          10, 34 (24)
-FFT 0                      3,807   2,798   34-92     21-67     59,51     46, 70 (10)     34, 58 (16)
-FFT 1                      3,807   2,798   31-83     9-44      56,26     22, 46 (10)     10, 34 (16)
-host port                  3,295   2,698   102-121   24-55     112,39    46 (3)          --
-coarse delay and filter    2,573   2,688   11-49     65-85     31,75     70, 82 (50)     58 (16)
-Ethernet port              2,503   1,574   90-114    3-21      103,13    --              --
-correlator                 1,801   2,204   70-87     43-76     78,59     46, 70 (32)     58 (8)
-transient buffer           1,708   1,429   50-114    75-86     95,80     82 (2)          --
-channel memory             1,114   1,298   60-87     20-79     73,34     22 (32)         --
-capture right              1,471   776     52-117    57-90     87,70     --              --
-capture left               1,465   776     16-85     52-76     55,65     --              --
-link framer                1,298   565     89-121    83-91     104,87    --              --
-supervisor                 1,188   586     89-104    25-57     96,45     --              --
-board control              980     596     94-104    26-56     98,43     --              --
-datapath registers         498     946     34-99     59-78     81,70     --              --
-timebase                   561     502     69-93     72-81     80,77     --              --
-link lanes                 0       24      121-124   71-85     123,78    --              --
+phasor generator           6,421   17,340  9-58      12-73     32,42     70 (4)          10, 34, 58 (26)
+beam lanes                 4,948   4,069   61-103    33-91     77,57     70, 82 (4)      34, 58 (24)
+FFT 0                      3,807   2,798   46-85     12-66     68,50     46, 70 (10)     10, 58 (16)
+FFT 1                      3,807   2,798   33-67     4-37      47,17     22, 46 (10)     10, 34 (16)
+host port                  3,282   2,698   96-120    19-47     108,31    22 (3)          --
+coarse delay and filter    2,569   2,688   7-47      63-85     30,74     70, 82 (50)     58 (16)
+Ethernet port              2,433   1,574   87-107    4-26      96,15     --              --
+correlator                 1,800   2,204   72-100    48-77     85,63     46 to 82 (32)   58 (8)
+transient buffer           1,705   1,429   47-115    76-88     96,82     82 (2)          --
+channel memory             1,094   1,298   65-85     21-81     75,34     22 (32)         --
+capture right              1,433   776     47-121    53-88     85,69     --              --
+capture left               1,429   776     12-94     62-80     51,72     --              --
+link framer                1,305   565     87-122    85-92     103,88    --              --
+supervisor                 1,202   586     90-115    32-55     102,46    --              --
+board control              1,095   596     85-113    36-53     101,44    --              --
+datapath registers         480     946     39-104    62-78     85,72     --              --
+timebase                   561     502     69-100    75-83     84,78     --              --
+link lanes                 0       24      122-124   71-85     123,79    --              --
 =========================  ======  ======  ========  ========  ========  ==============  =============
 
 Numbers in parentheses are the blocks of the unit in those rows. The top
-level holds a further 2,898 COMB cells, mostly LUTs that yosys named after
+level holds a further 2,894 COMB cells, mostly LUTs that yosys named after
 top-level nets, spread over the die.
 
 Placement against the banks
@@ -105,10 +105,10 @@ corner beside the link lanes of bank 3, and the transient buffer along the
 bottom next to the HyperRAM pins of bank 4, with its FIFO in EBR row 82.
 The capture word logic of each side stays at its bank, and the reader of
 each side, which runs in ``clk_dp``, is pulled towards the datapath, which
-is why the core box of the left side reaches X 85.
+is why the core box of the left side reaches X 94.
 
 The datapath does not follow the split by side of the architecture. The
-phasor generator fills the left half between Y 8 and Y 75, because it has
+phasor generator fills the left half between Y 12 and Y 73, because it has
 the most registers and no connection to a pin. The coarse delay and filter
 take the lower left beside bank 6 and use EBR rows 70 and 82 for their
 rings and coefficients. Both FFTs sit in the upper middle, with their
@@ -121,23 +121,23 @@ takes the beams.
 Closure
 -------
 
-On this seed every clock is met (``runs/pnr-full-17.md``). The critical
-path of ``clk_dp`` is the datapath register decode, from the registered bus
-address near X 103 to the reset of the CAP_STATUS word register near X 108,
-with 7.35 ns against 8.33 ns.
+On this seed every clock is met (``runs/pnr-full-18.md``). The critical
+path of ``clk_dp`` runs from the block RAM of one coarse-delay ring near
+X 96 to its read register near X 39, with 7.27 ns against 8.33 ns, most of
+it the 4.26 ns clock-to-output time of the DP16KD.
 
 .. code-block:: text
 
    Info: Critical path report for clock '$glbnet$clk_dp' (posedge -> posedge):
-   Info:   clk-to-q  0.40  0.40 Source registers.bus_addr_TRELLIS_FF_Q_9.Q
-   Info:    routing  2.04  2.44 Net unit_addr[10] (103,66) -> (78,74)
-   Info:      setup  0.29  7.35 Source registers.capture_word_TRELLIS_FF_Q_3.LSR
-   Info: 1.90 ns logic, 5.44 ns routing
+   Info:   clk-to-q  4.26  4.26 Source filter.g_ring[2].u_ring.ring.0.0.DOB1
+   Info:    routing  2.71  6.98 Net filter.g_ring[2].u_ring.ring.0.0_DOB1[0] (96,70) -> (39,71)
+   Info:      setup  0.00  7.27 Source filter.g_ring[2].u_ring.rd_data_TRELLIS_FF_Q_1.DI
+   Info: 4.44 ns logic, 2.83 ns routing
 
-Seed 4 of the same run misses ``clk_dp`` on the correlator's spectrum
-decision, from its remaining count through ``take`` and ``take_last`` to
-the enables of the final count, 8.77 ns with 7.11 ns of routing. The run
-record gives every seed.
+Seed 4 of the same run misses ``clk_dp`` on the phasor evaluator's commit
+decision, from its step register through the short pass's decode to the
+D input of ``delay_next``, 8.66 ns with 7.19 ns of routing. The run record
+gives every seed.
 If a later change loses closure, a region that keeps the
 channel memory, the FFTs and the beam lanes together is the first step, and
 it would be a pre-place script of the flow with its reason.

@@ -804,11 +804,11 @@ Coverage results
 ^^^^^^^^^^^^^^^^
 
 The release run was made with ``make coverage COVERAGE_JOBS=6`` from a
-clean clone of commit ``3c3ac8c`` (the RTL of release 1.1) with an empty
-build folder. It ran every case of the ``full`` suite on the coverage
-builds of the normal, shortened-second, small-ring and early-ADC benches,
-and ended with 86 passed and 0 failed in 24.3 min, on a machine that also
-ran the other release runs.
+clean clone of commit ``0e1d075`` (release 1.1) with an empty build folder.
+It ran every case of the ``full`` suite on the coverage builds of the
+normal, shortened-second, small-ring and early-ADC benches, and ended with
+86 passed and 0 failed in 27.0 min, on a machine that also ran the other
+release runs.
 
 ============  =====  =======  ======  =======
 Unit          Lines  Covered  Partly  Percent

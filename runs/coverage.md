@@ -75,3 +75,36 @@ Not run or not checked: the cases of `tb/top/cases_gaps.py` and their builds, wh
 at three jobs on a loaded machine, 96.4% of 4,665 lines of `rtl/` (4,499
 covered, 122 partly), at least 90% required. Lowest units: supervisor 89.7%,
 host 93.8%, eth 94.8%, io 94.9%.
+
+## Release 1.1
+
+`make coverage COVERAGE_JOBS=6` from a clean clone of `0e1d075` with an
+empty build folder, 27.0 min beside the other release runs: 86 passed, 0
+failed, the nine corner cases of the repairs among them.
+
+```
+unit           lines     hit  partly  percent
+beam             144     140       2    97.2%
+board            204     201      13    98.5%
+chanmem          153     150       5    98.0%
+common             5       5       0   100.0%
+correlator       209     204       6    97.6%
+dpregs           119     119       0   100.0%
+eth              776     736      13    94.8%
+fft              114     109       4    95.6%
+host             698     665      17    95.3%
+io               498     473      18    95.0%
+link             162     162       0   100.0%
+pfb              112     112       2   100.0%
+phasor           618     604      13    97.7%
+supervisor       174     160       5    92.0%
+timebase         129     129       6   100.0%
+top              107     105       2    98.1%
+transient        501     498      13    99.4%
+overall         4723    4572     119    96.8%
+coverage: 96.8% of 4723 lines, at least 90.0% required
+```
+
+Against release 1.0 the host unit has 698 lines (688) with 95.3% covered
+(93.8%), and the datapath registers 119 lines (108) with 100% (99.1%). The
+first release attempt on `3c3ac8c` gave the same table.

@@ -68,3 +68,9 @@ each group opened, and all six planted cases failed as planted ("7 passed,
 the capture sequencer's eye arithmetic and the phasor scheduler's follow
 compare, both register-timing changes; the four-state run was not repeated
 on it.
+
+## Release 1.1
+
+`make tbtop-icarus` from a clean clone of `0e1d075` passed in 10.2 min:
+the four-state case with no unknown output after each reset, and the six
+planted groups each caught, 7 passed.

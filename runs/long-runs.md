@@ -102,3 +102,11 @@ A trial of `long-dump-transient` with two blocks failed with 256 extra frames, b
 * The transient readout was scaled from eight blocks. Reading all 5,810 blocks would take about 16 hours of simulation at the measured 30 us per second.
 * The dump times leave out the host's own time between a reply and its next request.
 * `long-correlator` and `long-transient` are unit runs. At the top level the correlator integrates three spectra and the transient ring holds 300,425 words, less than one wrap.
+
+## Release 1.1
+
+The four targets ran once more from a clean clone of `0e1d075`, each
+passing with the figures above (`runs/release-1.1.md`): 2,400 frames
+bit-exact at 1.920000 Gb/s, the correlator dump in 5.577 ms, the transient
+ring in 0.308 s scaled from 8 blocks, 65,553 checks of the one-second
+integration, and the full ring wrap with every word checked.

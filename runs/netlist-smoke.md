@@ -73,7 +73,7 @@ From 76e01e6 the RTL instantiates a DCCA, and `tb/common/ecp5_hr_models.sv` hold
 | Verilator build of the netlist bench, `-O1`, C++ at `-Os`, 2 jobs | 32 min, and 61 min on a loaded machine |
 | Short case on the netlist | 783 s |
 
-The build is dominated by one C++ file of the merged classes, compiled by one process. The target is far beyond the five minutes of a CI stage and sits in `FULL_TARGETS`. The planted netlist is compiled at `-O0` to shorten its build, which has not been timed.
+The build is dominated by one C++ file of the merged classes, compiled by one process. The target is far beyond the five minutes of a CI stage and sits in `FULL_TARGETS`. Both netlists are compiled at `-O1`, with `NETLIST_JOBS` compile jobs (2 unless set); the planted one was first compiled at `-O0`, and its run at that level did not end within the release 1.0 session.
 
 ## Release run
 
@@ -95,3 +95,25 @@ The latency difference of two cycles noted above came from comparing a
 netlist and an RTL run of different snapshots; on the release run both give
 69,809.3 ns. The DP16KD model reports same-edge reads of a row written by
 the other port in the filter rings, among others, as listed in the README.
+
+## Release 1.1
+
+`make netlist-smoke NETLIST_JOBS=5` from a clean clone of `0e1d075` with an
+empty build folder ran to its end in 62.9 min beside the other release
+runs: synthesis 2.5 min (74,442 cells), the clean and the planted netlist
+benches 21.8 and 18.7 min, then the two runs.
+
+| Netlist | Result |
+|---|---|
+| clean | `PASS short (602 s)`: 32 frames compared, 0 errors of any kind, transient words compared, latency 69,809.3 ns, the same as the RTL |
+| planted (`\beams.lane[0].mac.sum_im_CCU2C_S1_4_S0_LUT4_D` INIT cfc0 to 8fc0) | `FAIL short (592 s)` with `errors ... data 6`, as the target requires |
+
+```
+    short: errors idle 0 crc 0 sync 0 header 0 data 6 cadence 0 twice 0 extra 0, unknown outputs 0, adc lines 10240
+FAIL short (592 s)
+netlist-smoke: the netlist passes the short case and the planted netlist fails it
+```
+
+The first release attempt of the repairs (`3c3ac8c`) gave the same result
+in 58.8 min, with the planted LUT named `sum_im_CCU2C_S1_3_S0_LUT4_D` in
+that synthesis.

@@ -32,8 +32,8 @@ DCCA's net. Station clock sample margins: 3.40 ns (seed 1), 2.58 ns
 (seed 2), 0.73 ns (seed 3), 3.56 ns (seed 4). Every clock pair of every
 seed has its crossing row and is within its bound. Utilization on seed 4: 42,119 TRELLIS_COMB,
 43,755 TRELLIS_FF, 147 DP16KD of 208, 106 MULT18X18D of 156, 9 DCCA.
-The placement picture of seed 4 was replaced by that of the seventeenth
-run (`pnr-full-17-placement.png`, colours as in the ninth run's record).
+The placement picture of seed 4 was replaced by that of the eighteenth
+run (`pnr-full-18-placement.png`, colours as in the ninth run's record).
 
 ## Paths read
 

@@ -74,4 +74,4 @@ session, and the margin on the passing seeds stays small (0.32 and
 0.42 ns).
 
 The placement picture of this run was replaced by the ninth run's, and
-that one by the release runs' (`pnr-full-17-placement.png` now).
+that one by the release runs' (`pnr-full-18-placement.png` now).

@@ -82,7 +82,7 @@ Registering the issue decision at the reader and the full flags at each bank
 is the next fix; it was not made, because seeds 2 and 3 meet every clock and
 no run was left in this session to check a change.
 
-The placement picture of this run (seed 3, no longer kept; `pnr-full-17-placement.png` is drawn the same way) had one colour per
+The placement picture of this run (seed 3, no longer kept; `pnr-full-18-placement.png` is drawn the same way) had one colour per
 unit: dark blue phasor generator, orange beam lanes, green FFTs, yellow
 channel memory, light blue filter, amber capture, purple correlator, cyan
 transient buffer, pink link framer, dark grey Ethernet port, grey register
