@@ -283,8 +283,9 @@ Each entry says what is missed, skipped or weak, and why.
 25. `doc/pins.rst` tables are not compared with the LPF in CI; they were
     generated from it and checked once.
 26. CI took 15.9 min on a clean clone of the release commit with the
-    release coverage, netlist and place and route runs beside it; its time
-    on an idle machine was not measured.
+    release coverage, netlist and place and route runs beside it, and
+    12.5 min on a clean clone of the release record (`e46a835`) with no
+    other run on the machine.
 27. `make cdc-check` checks the structure of each crossing, not its timing
     or its protocol: the Gray property of a pointer, the reconvergence of
     bits synchronized one by one and how long handshake data are held are

@@ -9,6 +9,7 @@ after the release commit change only `doc/`, `runs/` and `README.md`.
 | Command | Commit | Run time | Figure | Result |
 |---|---|---|---|---|
 | `.ci/run` (empty HOME) | `0e1d075` | 15.9 min | 93 passed, 0 failed | passed |
+| `.ci/run` (empty HOME), no other run on the machine | `e46a835` (this record) | 12.5 min | 93 passed, 0 failed | passed |
 | `make pnr-seeds` | `0e1d075` | 23.2 min | seeds 1, 2 and 3 meet every clock (clk_dp 133.35, 137.48 and 125.28 MHz, clk_eth 154.27, 142.80 and 138.20 MHz), seed 4 misses clk_dp at 115.41 MHz; no hold violation; HyperRAM capture margins 0.108 and 0.090 ns (`runs/pnr-full-18.md`) | met on the committed seed 2 and on seeds 1 and 3 |
 | `make bitstream` (committed seed 2) | `0e1d075` | 3 s (place and route of seed 2 up to date from `make pnr-seeds` in the same build folder) | 1,390,982 bytes | packs |
 | `make coverage COVERAGE_JOBS=6` | `0e1d075` | 27.0 min | 86 passed, 0 failed; 96.8% of 4,723 lines of `rtl/`, lowest unit supervisor 92.0% | passed |
